@@ -1,0 +1,143 @@
+DCU design review
+=================
+
+The specification was reviewed in its first form before design work, by working concrete cases through it, and reviewed again after it changed.
+Each row below gives the failing case, its severity, the fix now in the design (or the reason for none) and the run that covers it.
+Testbench runs are named by their ``+test=`` plusarg, and flow runs by their stage.
+A run marked planned does not exist yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Run 1 is A = {5, 7} and B = {7}, run 2 is A = {1, 7} and B = {8}, and A's run-2 beat is staged before B's run-1 beat, so the merge emits key 1 inside run 1 and joins the two key-7 groups.
+     - high
+     - Count and ``last`` are staged with each beat. A stream reads as exhausted after its ``last`` until the other's is consumed, a run's first record starts a group, the run end closes the carry, and the order check restarts after ``last``.
+     - ``+test=runs`` (planned)
+   * - DR-2
+     - A slice gets ``count`` = 0 with ``last`` on both streams, or only out-of-range records, so no beat carries ``result_last`` and the next run's results are booked to this one.
+     - high
+     - Every run ends with exactly one beat with ``result_last``, empty if need be (completed by R2-3).
+     - ``+test=edges`` (planned)
+   * - DR-3
+     - A staged beat is 512 bits plus count and ``last``, a FIFO row 512 plus keep and ``last``, and an output beat 512 plus keep, slice and ``last``, each in a 512-bit SRAM word.
+     - medium
+     - Keep is derived from count 0. Count and ``last`` per staged beat, ``last`` per FIFO row, and slice and ``last`` per output beat are kept in flops and counted in the size estimates.
+     - every testbench run checks ``result_keep``, ``result_slice`` and ``result_last`` against the model (planned), synthesis cell count (planned)
+   * - DR-4
+     - Ranges [0, a), [a, b), [b, c) and [c, 0xFFFFFFFF) leave key 0xFFFFFFFF with no owner.
+     - high
+     - ``key_hi`` is 33 bits in the table and on the slice ports.
+     - ``+test=edges`` (planned)
+   * - DR-5
+     - With ``key_lo`` = 4 and A's first beat holding keys 1 to 8, dropping three records leaves a beat of five without ``last``, which the merge cannot take.
+     - medium
+     - Out-of-range records are tagged, grouped as usual and discarded at compaction, and counted in ``DROPPED``.
+     - ``+test=edges`` (planned)
+   * - DR-6
+     - With ``stream0_a_valid`` high and ``rst_n`` falling between two edges, a pipelined reset leaves ``ready`` high for two more edges and beats enter a slice in reset. Clock-gated flops see no edge during reset.
+     - high
+     - Handshake outputs come from flops reset on the same edge as the logic behind them (revised by R2-4). Every clock-gate enable includes the domain's reset.
+     - ``+test=resets`` (planned)
+   * - DR-7
+     - If the first synthesis gives 80,000 cells at 8 lanes, ``LANES`` = 7 comes nearest 70,000, and peak records then reach at most 28,000 per 1,000 cycles against a locked 30,400.
+     - medium
+     - The peak limit is 95% of 4 x ``LANES`` x 1,000, set again once the first synthesis fixes ``LANES``.
+     - ``+test=peak`` (planned), synthesis cell count (planned)
+   * - DR-8
+     - A slice of 120,000 synthesized cells would pass the 140,000 ceiling, but sign-off takes 36 GB at 90,000 cells and runs out of memory at 150,000 on a 48 GB machine.
+     - medium
+     - No change to the ceiling, which guards against padding. ``LANES`` keeps a slice below 110,000 cells, and sideband flops and SRAM hold buffers are counted.
+     - synthesis cell count (planned)
+   * - DR-9
+     - Two rows of four rotated 256x128 SRAMs over slices 2 and 3 leave about 995 usable tracks in a 46 um strip for about 1,050 signals.
+     - medium
+     - Superseded by R2-2. The output buffer has its own column at the east end, and the strip's depth is derived from its routing.
+     - top global-route congestion (planned)
+   * - DR-10
+     - Rotated 256x128 SRAMs are 84 um wide, so two side by side exceed the slice, and unrotated ones side by side face each other's bodies.
+     - medium
+     - Four unrotated SRAMs as two mirrored pairs, each facing a channel that opens south to the logic.
+     - floorplan check in CI, orientation and pairs (planned)
+   * - DR-11
+     - The first outline of 690 x 330 um is 2.09:1, not about 2.2:1.
+     - medium
+     - The outline is derived for 2.2:1 (redone after R2-2).
+     - floorplan check in CI, outline (planned)
+   * - DR-12
+     - If the number of records taken from A depends on all eight compares and drives a shift across 512 bits, the loop needs about 620 ps of logic against about 580 ps available at SS.
+     - medium
+     - Per-lane queues dealt round-robin with fixed lane pairing, so each lane's loop is one compare, one select and a local dequeue, followed by a pipelined bitonic half-merger. The merge is written and synthesized first.
+     - placed timing of the merge at SS (planned)
+   * - DR-13
+     - A combinational ``ready`` from stop 3 back to stop 0 runs about 510 um (about 340 ps at SS), and a registered one without a skid buffer moves a beat every other cycle, about 2,000 results per 1,000 cycles against 3,800.
+     - medium
+     - A two-entry skid buffer at each stop.
+     - ``+test=workload`` (planned), top placed timing (planned)
+   * - DR-14
+     - An increment between the two 32-bit reads of a 48-bit counter returns a torn value.
+     - low
+     - Reading the low word latches the high word.
+     - ``+test=regs`` (planned)
+   * - DR-15
+     - A TAP reset during BIST leaves the SRAMs and the functional state undefined.
+     - low
+     - BIST aborts and reports aborted, and the core must be reset before traffic after any BIST.
+     - ``+test=tap`` (planned)
+   * - DR-16
+     - A range written after disable but before drain changes ownership under a run that is still in the slice, which splits it.
+     - low
+     - A range entry is written only while its slice is disabled and drained, and any other write is refused and sets ``REFUSED[s]``.
+     - ``+test=regs`` (planned)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - A TAP reset does nothing while ``tck`` is stopped, so the block can power up in scan mode.
+     - high
+     - The TAP's state, instruction and mode flops are reset asynchronously by ``trst_n``.
+     - ``+test=tap``, power-up with ``tck`` stopped (planned)
+   * - R2-2
+     - The output-buffer SRAMs were turned by 90 degrees, which a FinFET process does not allow, and four abreast need 84 um of depth against a 55 um strip.
+     - high
+     - Macros are placed R0, R180, MX or MY only, and CI checks it. The output buffer moved to a column at the east end as mirrored pairs, and the outline was redone.
+     - floorplan check in CI, orientation and outline (planned), top global-route congestion (planned)
+   * - R2-3
+     - When out-of-range records follow a run's results that filled a row exactly, the end-of-run marker has no row to travel in.
+     - high
+     - The run end always writes the row in progress with ``last``, empty if need be.
+     - ``+test=edges``, directed case (planned)
+   * - R2-4
+     - ``ready`` and ``result_valid`` gated by an asynchronously asserted reset fall between edges into neighbours that are still clocked.
+     - high
+     - ``rst_n`` and ``reg_rst_n`` are synchronized for assertion too, and ``ready``, ``result_valid`` and ``reg_ack`` come from flops reset on the same edge as the logic behind them.
+     - ``+test=resets``, each reset alone in mid-traffic with the handshake assertion (planned)
+   * - R2-5
+     - A slice disabled while B is inside a run that A has finished stops both streams, and the run never completes, so the slice never drains.
+     - medium
+     - After disable both streams accept until they have delivered the same number of ``last`` beats, and ``DRAINED`` is that point with every stage empty.
+     - ``+test=regs``, enable and drain (planned)
+   * - R2-6
+     - With a 10 ns output delay from the rising edge of ``tck``, ``tdo`` has no time at all.
+     - medium
+     - ``tdo`` is launched on the falling edge, and its output delay is referenced to the falling edge in the port table and the SDC. The specification's limit states 10 ns without an edge, so that reading is recorded in the port budgets.
+     - top timing of ``tdo`` (planned), ``+test=tap`` (planned)
