@@ -1,0 +1,14 @@
+set clk_period 740.7
+set reg_clk_period 5000
+source [file join [file dirname [info script]] clocks.sdc]
+
+# MODE
+# test_mode is the TAP's scan-mode flop, whose only output is inverted, so QN = 1 holds test_mode at 0.
+# Memory BIST runs at the core clock with scan and the reset bypass off.
+set_case_analysis 1 [get_pins u_tap.test_mode_q*/QN]
+# Memory BIST runs with every scan flop on its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] register_port_crossings.sdc]
+source [file join [file dirname [info script]] tap_crossings.sdc]
+source [file join [file dirname [info script]] ports.sdc]

@@ -1,0 +1,91 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 with M5 and M6 straps where the top's own cells stand,
+# as in the slices. M7 runs over everything and lands on the slices' M6 pins,
+# and the M8 and M9 mesh under the bumps feeds it.
+define_pdn_grid -name core
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+lassign $m7_strap m7_width m7_pitch
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width $upper_strap -spacing [expr {$bump_pitch / 2 - $upper_strap}] \
+  -pitch $bump_pitch -offset [expr {$bump_pitch / 2}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $upper_strap -spacing [expr {$bump_pitch / 2 - $upper_strap}] \
+  -pitch $bump_pitch -offset [expr {$bump_pitch / 2}] -starts_with POWER
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Default via arrays between M6 and M7 break the V6 spacing rule, and those
+# between M8 and M9 the wide-metal rules, so both are spaced out by hand.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# SLICES
+# Each slice offers its supplies as M6 bars across its width, and the top's M7
+# straps drop onto them.
+define_pdn_grid -name slice -macro -cells dcu_slice -orient {R0}
+add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# SRAMS
+# The SRAMs' supplies are M4 bars over the whole macro, reached by the M5 straps above
+define_pdn_grid -name sram -macro -cells fakeram_256x128 -orient {R0 R180 MX MY} \
+  -halo [concat $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# BUMPS
+# A bump of each rail stands wherever that rail's M9 and M8 straps cross, so
+# each rail's bumps lie 50 um apart, with the other rail's halfway between.
+# A bump feeds its strap over a 16 um pad, which sign-off sees as three feed
+# points 8 um apart on the strap.
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set bumps [open $out_dir/reports/bumps.txt w]
+set sources [open $out_dir/reports/power_sources.txt w]
+puts $bumps "# net layer x y (um)"
+puts $sources "# net layer x y (um)"
+foreach net_name {VDD VSS} {
+  set straps {}
+  set rows {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M9" && [$box getDX] < [$box getDY]} {
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+          [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
+      } elseif {$layer eq "M8" && [$box getDX] > [$box getDY]} {
+        lappend rows [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+      }
+    }
+  }
+  foreach strap [lsort -real -index 0 $straps] {
+    lassign $strap x low high
+    foreach y [lsort -real -unique $rows] {
+      if {$y < $low || $y > $high} {
+        continue
+      }
+      puts $bumps [format "%s M9 %.3f %.3f" $net_name $x $y]
+      foreach offset {-8.0 0.0 8.0} {
+        set point [expr {$y + $offset}]
+        if {$point >= $low && $point <= $high} {
+          puts $sources [format "%s M9 %.3f %.3f" $net_name $x $point]
+        }
+      }
+    }
+  }
+}
+close $bumps
+close $sources

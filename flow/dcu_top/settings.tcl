@@ -1,0 +1,43 @@
+# OUTLINE
+# The four slices stand in a row on the south margin, the strip runs above
+# them, and the output buffer fills a column at the east end. Die width is
+# 4 W + 3 channels + 1 channel + column, die height is margin + H + strip,
+# with W and H read from the slice's abstract. Positions step by 0.432 um in x
+# and 2.16 um in y, so the slices' pins and the SRAMs' edges stay on the row
+# and track grid.
+set channel 9.936                    ;# between partitions, the specification's 10 um at most
+set south_margin 4.32                ;# stream port buffers under the slices
+set grid_x 0.432
+set grid_y 2.16
+
+# The strip carries the result chain from stop to stop, about 530 signals at
+# every stop boundary on M2, M4 and M6, which give some 64 tracks per um
+# together. At 45 um the chain takes under a fifth of the tracks and leaves
+# the rest to the stops' own cells and the slice links that turn into the strip.
+set strip_depth 45.36
+
+# OUTPUT BUFFER
+# Eight SRAMs in two rows of two mirrored pairs, bank 0 in the upper row. Each
+# pair faces a channel that keeps 14 um rows between the halos, so the hold
+# buffers and bank logic there get their taps.
+set buffer_sram {16.72 84.0}
+set buffer_channel 19.008
+set buffer_row_gap 10.8
+set macro_halo {2.16 1.08}           ;# rows kept off each SRAM, x and y
+
+# TAPS
+set tap_distance 25.0
+
+# PINS
+set north_layers {M3 M5}
+set east_layers {M4 M6}
+
+# POWER
+# Bumps of each rail stand 50 um apart, with the other rail halfway between.
+set bump_pitch 50.0
+set m7_strap {0.544 10.8}            ;# width and pitch of a VDD and VSS pair
+set upper_strap 1.6                  ;# M8 and M9
+
+# PLACEMENT
+set place_density 0.45
+set scan_chains 8
