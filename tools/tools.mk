@@ -44,3 +44,7 @@ endef
 # LAYOUT
 # $(call run_layout,SCRIPT,LOG)
 run_layout = $(PNR) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+# SIMULATION
+# $(call run_simulation,FILE_LIST,TOP,PARAMETERS,EXTRA_FILES,LOG)
+run_simulation = $(SIM) -f $(1) $(4) --top $(2) $(foreach p,$(3),-G$(p)) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
