@@ -175,8 +175,57 @@ slice-early: $(SLICE_DIR)/place.odb
 clean-slice:
 	rm -rf $(SLICE_DIR) $(SLICE_SYNTH)
 
+# SLICE ROUTING
+-include flow/dcu_slice/rules.mk
+
 # TOP
 -include flow/dcu_top/rules.mk
 ifneq ($(wildcard flow/dcu_top/rules.mk),)
 all: top
 endif
+
+# UNIT TESTS
+# The slice test takes the clock-gate cell from the kit's own model
+KIT_SEQ_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+UNIT_TESTS := merge merge4 slice slice4 march top_chain top_regs top_tap
+UNIT_DIR := build/test/unit
+unit_list = tests/unit/dcu_$(patsubst %4,%,$(1)).f
+unit_top = dcu_$(patsubst %4,%,$(1))_tb
+unit_params = $(if $(filter %4,$(1)),LANES=4)
+unit_extra = $(if $(filter slice%,$(1)),$(KIT_SEQ_MODEL))
+
+.PHONY: unit $(addprefix unit-,$(UNIT_TESTS))
+unit: $(addprefix unit-,$(UNIT_TESTS))
+$(addprefix unit-,$(UNIT_TESTS)): unit-%:
+	@mkdir -p $(UNIT_DIR)
+	$(call run_simulation,$(call unit_list,$*),$(call unit_top,$*),$(call unit_params,$*),$(call unit_extra,$*),$(UNIT_DIR)/$*.log)
+	@tail -1 $(UNIT_DIR)/$*.log
+
+# BENCH
+# The sign-off command runs the testbench, its coverage and its mutants
+.PHONY: bench-top bench-slice
+bench-top:
+	signoff run signoff/dcu_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_top -j $(PNR_THREADS)
+bench-slice:
+	signoff run signoff/dcu_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench_slice -j $(PNR_THREADS)
+
+# FLOORPLAN CHECK
+# Holds each placed level to the floorplan and scan targets
+CHECK_LEF := $(TECH_LEF) $(call cell_lef,$(LAYOUT_VTS)) $(MACRO_LEF)
+.PHONY: check-floorplan check-slice check-top
+check-floorplan: check-slice check-top
+check-slice: $(SLICE_DIR)/place.odb
+	LEVEL=dcu_slice DEF=$(SLICE_DIR)/place.def LEFS='$(CHECK_LEF)' CHAINS=$(SLICE_DIR)/scan_chains.txt \
+	  $(call run_layout,scripts/check_floorplan.tcl,$(SLICE_DIR)/check_floorplan.log)
+	@tail -1 $(SLICE_DIR)/check_floorplan.log
+check-top: $(TOP_DIR)/place.odb
+	LEVEL=dcu_top DEF=$(TOP_DIR)/place.def LEFS='$(CHECK_LEF) $(SLICE_LEF)' CHAINS=$(TOP_DIR)/scan_chains.txt \
+	  $(call run_layout,scripts/check_floorplan.tcl,$(TOP_DIR)/check_floorplan.log)
+	@tail -1 $(TOP_DIR)/check_floorplan.log
+
+# CONTINUOUS INTEGRATION
+# Each step is one make target; the script prints a line per step and the total
+CI_STEPS := unit bench-top bench-slice slice slice-lec slice-early check-slice top top-early check-top
+.PHONY: test
+test:
+	scripts/run_tests.sh $(CI_STEPS)
