@@ -223,9 +223,18 @@ check-top: $(TOP_DIR)/place.odb
 	  $(call run_layout,scripts/check_floorplan.tcl,$(TOP_DIR)/check_floorplan.log)
 	@tail -1 $(TOP_DIR)/check_floorplan.log
 
+# STAGE SLACK
+# Negative slack at a stage fails unless signoff/pending lists it. Hold is
+# judged from the clock tree on, since placement times ideal clocks.
+.PHONY: slack-slice slack-top
+slack-slice: $(SLICE_DIR)/place.odb
+	scripts/check_stage.sh dcu_slice place $(SLICE_DIR)/place.log setup
+slack-top: $(TOP_DIR)/place.odb
+	scripts/check_stage.sh dcu_top place $(TOP_DIR)/place.log setup
+
 # CONTINUOUS INTEGRATION
 # Each step is one make target; the script prints a line per step and the total
-CI_STEPS := unit bench-top bench-slice slice slice-lec slice-early check-slice top top-early check-top
+CI_STEPS := unit bench-top bench-slice slice slice-lec slice-early check-slice slack-slice top top-early check-top slack-top
 .PHONY: test
 test:
 	scripts/run_tests.sh $(CI_STEPS)

@@ -8,6 +8,18 @@ flow_hook place
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 
+# OUTPUT LINK RESET
+# The link's reset synchronizer gates result_valid, so it goes beside the east
+# pins instead of midway between them and the rst_n pin on the north edge
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set link_box [[lindex [[$block findBTerm result_valid] getBPins] 0] getBBox]
+foreach inst [$block getInsts] {
+  if {[string match "u_link_reset.*" [$inst getName]]} {
+    $inst setLocation [expr {[$link_box xMin] - 8 * $dbu}] [$link_box yMin]
+  }
+}
+
 # SCAN CHAINS
 set ::scan_chain_file $::env(FLOW_SCAN_CHAINS)
 if {[file exists flow/lib/scan_stitch.tcl]} {
