@@ -2,9 +2,10 @@ DCU integration notes
 =====================
 
 The DCU is delivered as one hard block, ``dcu_top``, which contains four placed copies of the ``dcu_slice`` partition and 56 SRAMs.
-Its outline is about 743.1 x 337.8 um (an estimate, replaced by the floorplan of the first routed database).
-The stream links enter the south edge under their slices, the output link leaves the east edge, and every other pin is on the north edge.
-The block uses every metal layer up to M9, with M8 and M9 for power only, so chip-level signals must not cross it.
+Its outline in the top floorplan is 788.0 x 349.9 um (2.25:1).
+The outline follows the slice's size, so the final figure comes with the first routed database.
+The stream links enter the south edge under their slices, the output link leaves the east edge, and the other pins are on the north edge.
+The block uses the metal layers up to M9, with M8 and M9 for power only, so chip-level signals must not cross it.
 
 Ports, registers, result format and the reset cases are specified in the DCU interface note.
 These notes cover what the chip needs around the block.
@@ -12,7 +13,7 @@ These notes cover what the chip needs around the block.
 Views
 -----
 
-The Makefile builds the hand-off views of each level into ``build/<level>/handoff/``, for ``dcu_slice`` and ``dcu_top``.
+The hand-off views of each level (``dcu_slice`` and ``dcu_top``) are the following.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +35,7 @@ The Makefile builds the hand-off views of each level into ``build/<level>/handof
    * - Chain list
      - every chain with its ports, length and cells in shift order
 
+At this writing no level has been routed, and of these views only the slice's placed abstract and the chain lists exist.
 The SRAMs' timing view is typical only, so every timing figure on an SRAM path is an estimate.
 Until the block is signed off, the views come from the best routed database, and the README states the sign-off status.
 
@@ -43,24 +45,25 @@ Power
 The block has one supply, VDD, and its ground, VSS, at 0.7 V nominal (0.63 V at SS and 0.77 V at FF).
 The power pins are the M9 straps.
 
-The static IR-drop figures assume one supply connection per bump site on the following pattern, in um from the block's south-west corner:
+The static IR-drop figures assume one supply connection per bump site on the following pattern, in um from the block's south-west corner.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Sites
-     - Count (at the estimated outline)
+     - Count at 788.0 x 349.9 um
    * - VDD
      - (25 + 50 i, 25 + 50 j)
-     - 15 x 7 = 105
+     - 16 x 7 = 112
    * - VSS
      - (50 + 50 i, 50 + 50 j)
-     - 14 x 6 = 84
+     - 15 x 6 = 90
 
 Each rail's bumps are therefore 50 um apart, and the two grids are offset by 25 um in both directions.
 A chip that feeds the block otherwise must repeat the IR analysis.
-The block holds its static drop within 2.4% of the supply at the workload's power (3% at 1.25 times that power), with 0.6% in the slices and 1.8% in the top.
+The block is to hold its static drop within 2.4% of the supply at the workload's power (3% at 1.25 times that power), with 0.6% in the slices and 1.8% in the top.
+No IR analysis has been run yet.
 
 SRAM power for IR analysis is 216 mW for the whole block (3 mW per 64x256 and 5 mW per 256x128).
 The cell power comes from the workload run's activity and is reported with the IR analysis.
@@ -89,9 +92,9 @@ The block's timing allows 22 ps of setup uncertainty and 8 ps of hold uncertaint
 
 ``rst_n`` and ``reg_rst_n`` are sampled by synchronizers inside the block, so their clock must run while they are low.
 A reset shorter than two cycles can be missed.
-Every domain can be reset alone, in any order.
+The handshake outputs of the domain are low from the second edge after the pin falls, and each domain can be reset alone, in any order.
 
-``trst_n`` resets the TAP without ``tck``.
+``trst_n`` resets the TAP without ``tck``, and it also turns scan mode off directly.
 It must be low at power-up, or the block may come up in scan mode.
 In mission mode ``scan_en`` is tied to 0 and ``tck`` may be stopped.
 
@@ -102,7 +105,7 @@ Each slice has two stream links (``stream<s>_a_*`` and ``stream<s>_b_*``), which
 A beat without ``last`` holds eight records, and a beat with ``last`` holds ``count`` records, from 0 to 8.
 Keys must be non-decreasing within a run on each stream, and a run of a slice ends when both of its streams have delivered ``last``.
 The output link carries up to four 128-bit results of one slice per beat, with ``result_keep``, ``result_slice`` and ``result_last``.
-Every run of every slice ends with exactly one beat that has ``result_last``, which can be empty.
+Each run of each slice ends with one beat that has ``result_last``, which can be empty.
 
 The port budgets count from the mean clock arrival at the block's port registers.
 
@@ -121,13 +124,17 @@ The port budgets count from the mean clock arrival at the block's port registers
      - 10 ns on the rising edge of ``tck``
    * - ``tdo``
      - 10 ns after the falling edge of ``tck``
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_in``
      - 200 ps on ``clk``
+   * - ``scan_out``
+     - 200 ps after the falling edge of ``clk``
+
+``scan_out`` changes on the falling edge of ``clk``, because each chain ends in a lockup latch.
 
 Programming
 -----------
 
-After ``rst_n``, ``CONTROL`` is 0, so every slice is disabled and drained, and stream ``ready`` is low.
+After ``rst_n``, ``CONTROL`` is 0, so every slice is disabled and stream ``ready`` is low.
 A typical session is:
 
 #. Write ``KEY_LO[s]``, ``KEY_HI[s]`` and ``KEY_HI_TOP[s]`` for each slice in use.
@@ -139,7 +146,7 @@ A typical session is:
 #. Write the new ranges and enable again.
 
 Note that ``DRAINED`` does not wait for the output buffer, so the receiver must keep taking results after the slices have drained.
-A range write at any other time is refused and sets ``REFUSED[s]``.
+A range write while a slice is enabled or not yet drained is refused and sets ``REFUSED[s]``.
 
 As an example, four equal ranges are ``KEY_LO`` = 0x00000000, 0x40000000, 0x80000000 and 0xC0000000, with ``KEY_HI`` = 0x40000000, 0x80000000, 0xC0000000 and 0x00000000, and ``KEY_HI_TOP[3]`` = 1.
 Slice 3 then ends at 2^32 and owns key 0xFFFFFFFF.
@@ -174,17 +181,18 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register.
 To run memory BIST:
 
 #. Load BIST_START. Update-IR starts March C- on all 56 SRAMs at the ``clk`` rate.
-#. Wait for the run length given in the DCU interface note (about 16,000 ``clk`` cycles, 12 us).
+#. Wait for the run to finish, about 2,600 ``clk`` cycles (about 2 us). The ``tap_bist`` run of the testbench saw ``done`` within 2,973 cycles of Update-IR.
 #. Load BIST_STATUS and shift out its 65 bits, least significant first. ``done`` and ``pass`` should both be 1.
 #. Reset the core with ``rst_n`` before any traffic, because BIST overwrites every SRAM.
 
 A TAP reset during the run, by ``trst_n`` or through ``tms``, aborts it and sets the aborted bit.
+Each instruction scan that loads BIST_START starts a new run, because the start level falls at Capture-IR and rises again at Update-IR.
 
 To run scan:
 
 #. Load SCAN_MODE and leave the TAP in Run-Test/Idle, which keeps ``test_mode`` at 1.
-#. Hold ``rst_n`` and ``reg_rst_n`` high.
-#. Shift with ``scan_en`` = 1 at 100 MHz on ``clk`` and ``reg_clk``, and capture with ``scan_en`` = 0 at up to 1.35 GHz.
+#. Hold ``rst_n`` and ``reg_rst_n`` high, since in scan mode they drive the resets directly.
+#. Shift with ``scan_en`` = 1 at 100 MHz on ``clk`` and ``reg_clk`` from one source, and capture with ``scan_en`` = 0 at up to 1.35 GHz.
 #. Leave scan mode by loading another instruction or by resetting the TAP.
 
 Scan chains
@@ -196,19 +204,21 @@ Scan chains
    * - Ports
      - Level
      - Clock
-     - Length (estimate)
+     - Length
    * - ``scan_in[24s+23:24s]``, ``scan_out[24s+23:24s]``
      - slice ``s``, 24 chains
      - ``clk``
-     - about 750, within 2% of each other
+     - 858 at most, within 2% of each other
    * - ``scan_in[103:96]``, ``scan_out[103:96]``
      - top, 8 chains
-     - ``clk``, and ``reg_clk`` on one chain
-     - about 1,100, within 2% of each other
+     - ``clk``, and ``reg_clk`` at the end of chain 7 (``scan_out[103]``)
+     - 1,872, within 2% of each other
 
+The lengths are those of the placements at this writing.
 Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
-Each slice chain ends in a lockup latch, and a latch also sits where a top chain changes clock.
+Each chain ends in a lockup latch, and a latch also sits where a top chain changes clock.
 The TAP's flops are not in any chain.
+One load of the longest chain takes about 18.7 us at 100 MHz.
 The exact lengths and cells are in the chain list.
 
 Not in the block

@@ -28,8 +28,9 @@ The three clocks are asynchronous to each other.
 Each domain has its own active-low reset, ``rst_n``, ``reg_rst_n`` and ``trst_n``.
 
 ``rst_n`` and ``reg_rst_n`` pass through a two-flop synchronizer in their own domain, for assertion as well as for release.
-The logic of the domain enters reset at the second clock edge after the pin falls, and every handshake output of the domain (stream ``ready``, ``result_valid``, ``reg_ack``) is driven by a flop that is reset on that same edge.
+Every handshake output of the domain (stream ``ready``, ``result_valid``, ``reg_ack``) is low from the second clock edge after the pin falls, and the logic behind it enters reset at that edge or one or two edges later.
 No port therefore accepts or offers a transfer while the logic behind it is in reset, and the handshake outputs only change in step with their own clock.
+A beat accepted just before ``ready`` fell is lost with the rest of the traffic in flight.
 A neighbour that samples them on the same clock sees a clean value.
 
 ``trst_n`` resets the TAP controller, its instruction register and the mode flops asynchronously, with or without ``tck`` running, as IEEE 1149.1 requires.
@@ -438,7 +439,7 @@ SRAMs are numbered 12 per slice and then the top's eight: slice ``s`` owns indic
 Within a slice, 0 to 3 are stream A's staging (bank 0 low half, bank 0 high half, bank 1 low half, bank 1 high half), 4 to 7 are stream B's in the same order, and 8 to 11 are the result FIFO's, slot 0 to slot 3.
 The output buffer's are bank 0 slot 0 to 3, then bank 1 slot 0 to 3.
 
-BIST runs March C- on every SRAM at the core clock, with solid 0 and 1 backgrounds, and takes about 16,000 ``clk`` cycles.
+BIST runs March C- on every SRAM at the core clock, with solid 0 and 1 backgrounds, and takes about 2,600 ``clk`` cycles.
 All slices and the top run in parallel.
 BIST overwrites every SRAM, so the core must be reset before traffic follows it.
 
@@ -509,7 +510,7 @@ Their stream and result ports carry the same fields as the top's, named ``a_*``,
    * - ``order_error_a``, ``order_error_b``
      - out
      - 1 each
-     - one-cycle pulse per order error seen
+     - one-cycle pulse for each beat that holds an order error
    * - ``saturated``
      - out
      - 1
@@ -517,7 +518,7 @@ Their stream and result ports carry the same fields as the top's, named ``a_*``,
    * - ``dropped_inc``
      - out
      - 4
-     - records discarded at compaction in this cycle
+     - records of one beat discarded at compaction, 0 to 8
    * - ``bist_start``
      - in
      - 1

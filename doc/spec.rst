@@ -8,56 +8,70 @@ The top arbitrates the slices onto one output link, counts results per slice, an
 
 The design has two levels.
 ``dcu_slice`` is hardened once and placed four times as ``u_slice0`` to ``u_slice3`` from west to east, and ``dcu_top`` contains them.
-Everything visible at the ports and registers (formats, handshakes, reset cases, collisions) is fixed in the DCU interface note and is not repeated here.
+What is visible at the ports and registers (formats, handshakes, reset cases, collisions) is fixed in the DCU interface note and is not repeated here.
 
 Slice ``s`` owns the half-open key range [``KEY_LO[s]``, ``KEY_HI[s]``), with ``KEY_HI`` 33 bits wide so that a range can own key 0xFFFFFFFF.
-Half-open ranges give every key exactly one owner, so no group is split between slices or counted twice.
+Half-open ranges give each key one owner, so no group is split between slices or counted twice.
 This is the banded partitioning rule of *Sweep Line (Plane Sweep) — Senior Level*, section 8.2.
+
+Where a figure was measured, the text names the run (for example "the trial synthesis" or "the workload run"), and ``runs/`` holds the records of those runs.
+A figure that no run has measured is marked as an estimate.
 
 Throughput and size
 -------------------
 
-``LANES`` sets the width of a slice (default 8, legal 4 to 8).
+``LANES`` sets the width of a slice.
 Each lane takes one record per cycle, so a slice merges ``LANES`` records per cycle from its two streams together, and the unit takes 32 records per cycle at 8 lanes.
 The output link carries at most four results per cycle.
+The merge elaborates for ``LANES`` = 4 or 8 only, and any other value stops elaboration.
 
-The top's limits hold two figures from the testbench:
+We set ``LANES`` = 8.
+The trial synthesis of the slice at 8 lanes gave 60,937 cells (18,161 flops), against the estimate of 70,000 and well below the 110,000 cells that sign-off can run in one level on our 48 GB machines.
+The cell count at 4 lanes was not recorded.
+The current RTL synthesizes to 63,715 cells (20,581 flops) at 8 lanes.
 
-* ``results_per_kcycle`` of at least 3,800 in the workload run (all lanes busy, four-record groups), which the output link bounds at 4,000.
-* ``peak_records_per_kcycle`` of at least 95% of 4 x ``LANES`` x 1,000 in the peak run (16-record groups), which is 30,400 at 8 lanes.
+The top's limits hold two figures from the testbench.
 
-The estimates are 70,000 instances per slice and 28,000 at the top, against locked ceilings of 140,000 and 56,000.
-``LANES`` is fixed at the first synthesis as the value that comes nearest 70,000 cells per slice.
-It must also keep a slice below 110,000 synthesized cells, which is the largest single level that sign-off runs on our 48 GB machines.
-The peak limit is then set again from the chosen ``LANES``.
+.. list-table::
+   :header-rows: 1
 
-With ``LANES`` below 8 the links still carry eight records per beat.
-The merge's deal stage spreads them over the lanes, so a slice takes a beat in 8 / ``LANES`` cycles on average.
+   * - Figure
+     - Run
+     - Limit
+     - Measured
+   * - ``results_per_kcycle``
+     - ``workload`` (all lanes busy, four-record groups)
+     - 3,800
+     - 3,968
+   * - ``peak_records_per_kcycle``
+     - ``peak`` (16-record groups)
+     - 30,400
+     - 32,000
+
+The output link bounds the first figure at 4,000.
+The peak limit is 95% of 4 x ``LANES`` x 1,000, which is 30,400 at 8 lanes.
 
 Slice pipeline
 --------------
 
 Data enters on the south edge and leaves on the north edge.
-Every stage is pipelined for 740.7 ps at SS and handles ``LANES`` records per cycle.
+Each stage handles ``LANES`` records per cycle and is pipelined for 740.7 ps at SS.
 Back-pressure runs from the result FIFO through compaction and the merge into staging, whose free space drives ``ready``.
 
 Input stage
 ~~~~~~~~~~~
 
-Each stream has a two-entry skid buffer at its pins, so ``a_ready`` and ``b_ready`` come straight from flops.
-``ready`` falls while fewer than four beats of the stream's staging are free, which covers the beats in flight between the ``ready`` flop and the staging write.
+Each stream has a one-beat pin register.
+``a_ready`` and ``b_ready`` come from a flop that is loaded with the next cycle's answer, computed from the staging room and the drain rule a cycle ahead.
+The pin register therefore never stalls, and no second skid entry is needed.
 
 A beat without ``last`` is taken as eight records whatever its ``count``.
 A beat with ``last`` takes ``count`` records, and a count above 8 is taken as 8.
-Records beyond the count are marked invalid and never reach the merge.
 
-Each record is then tagged as owned when ``key >= key_lo`` and ``{1'b0, key} < key_hi``.
-The 33-bit compare lets ``key_hi`` = 2^32 own key 0xFFFFFFFF.
-A record outside the range keeps its place in the beat, so beats stay packed.
-
-The order check compares each record with its predecessor on the same stream, the previous beat's last record included.
-A key below its predecessor pulses ``order_error_a`` or ``order_error_b`` for one cycle, and the record is processed as usual.
-The check restarts after ``last``.
+The order check compares each record with its predecessor on the same stream, the last record of the previous beat included, and restarts after ``last``.
+The lane compares are registered before they are combined.
+``order_error_a`` or ``order_error_b`` pulses for one cycle, two cycles after the beat was accepted, for each beat that holds one or more keys below their predecessor.
+The records are processed as usual.
 
 Staging
 ~~~~~~~
@@ -73,102 +87,117 @@ SRAM  Bank             Records
 3     1 (odd beats)    4 to 7
 ====  ===============  =======
 
-Even beats are written to bank 0 and odd beats to bank 1, so one write and one read can proceed in the same cycle.
-When the write and the read fall on the same bank, the write waits in a one-beat hold buffer of flops and goes in the next cycle.
-Each beat's count and ``last`` are kept in flops beside the SRAMs (128 x 5 per stream), because the SRAM word has no room for them.
+Even beats are written to bank 0 and odd beats to bank 1, so one write and one read proceed in the same cycle.
+The write cannot wait, because the pin register has no stall.
+When the write and the read fall on the same bank, the read yields for a cycle.
+Each beat's count and ``last`` are kept beside the SRAMs as a 4-bit code (128 x 4 flops per stream), where code 15 marks a full beat without ``last``.
+
+Beat ``n`` is read into read slot ``n`` mod 4, so each slot loads from one bank only and the macro outputs go straight into flops.
+Up to four beats can be read ahead of the merge, and an output register presents the head beat to it.
+
+``ready`` falls while fewer than four of the 128 beats would be free after the current cycle, counting the beat in the pin register and one more if a beat is accepted in that cycle.
 
 Merge network
 ~~~~~~~~~~~~~
 
 The merge emits ``LANES`` records per cycle in key order, with ties taken from A first and never across a run boundary.
-In a plain merge the number of records taken from A depends on every compare and drives a shift across 512 bits, which we estimate at about 620 ps of logic against about 580 ps available at SS.
-The records of each stream are therefore dealt round-robin to per-lane queues, and the loop of every lane is one compare, one select and a local dequeue.
+In a plain merge the number of records taken from A depends on all the compares and drives a shift across 512 bits.
+We estimated that loop at about 620 ps of logic against about 580 ps available at SS, so each stream is dealt round-robin to per-lane queues instead.
 
-* The deal stage writes record ``j`` of a run to the queue of lane ``j`` mod ``LANES``. Every run starts at lane 0 on both streams, whatever lane the previous run ended on.
-* The heads of the A queues, read from A's pointer, are the next ``LANES`` records of A in order, and likewise for B.
-* Lane ``x`` of A is compared with lane ``LANES - 1 - x`` of B, and the smaller record is selected. The key is compared with the source as its least significant bit, so A wins a tie.
-* The selected records are exactly the ``LANES`` smallest of the two windows. The lanes that selected A form a run of consecutive positions from A's pointer, so each chosen queue dequeues its own head and the pointers advance without any shift across lanes.
-* Each cycle takes exactly ``LANES`` records within a run, so the sum of the two pointers stays 0 modulo ``LANES`` and the pairing of lanes is fixed wiring.
+* Record ``j`` of a run goes to the queue of lane ``j`` mod ``LANES``, and each run starts at lane 0 on both streams.
+* A queue holds two entries more than one beat brings it (3 at 8 lanes), because the queue's ready flop answers a cycle late.
+* Lane ``x`` compares the head of A's queue ``x`` with the head of B's queue ``LANES - 1 - x`` and dequeues the smaller, A winning a tie.
+* Each firing takes ``LANES`` records within a run, so the pairing of lanes stays fixed wiring and no shift across lanes enters the loop.
+* The lanes fire together or not at all. A lane whose queue is empty while its stream's run is still open holds all lanes.
 
-A cycle is issued only when both windows are complete or closed by the run's end.
-The issue condition uses queue counts from the previous cycle with a margin of one cycle's consumption, so no population count enters the loop.
+Each queued record carries one bit of run parity.
+A head from the next run counts as spent, so a stream that has delivered ``last`` reads as exhausted until the other stream's ``last`` has been consumed.
+A stream may queue at most one whole run beyond the run being merged. After that run's last beat, its ``ready`` to staging stays low until the merge closes the current run.
+When no head of either stream belongs to the run and both streams have delivered its last beat, the merge marks its output with the run end and, in the same cycle, starts merging the next run.
 
-Each queued record carries the parity of its run.
-A head from the next run compares as larger than any key, so a stream that has delivered ``last`` reads as exhausted until the other stream's ``last`` has been consumed.
-The run ends when both streams are exhausted, and the merge then marks its output with the run end.
+With out-of-order input a lane can wait for a record that cannot enter a full queue.
+The stream then raises a hazard, and the lanes fire without the missing records on the next cycle.
+In-order input does not reach this case, and the results of such a run are unspecified apart from the rules in the DCU interface note.
 
 The selected records form a rotated bitonic sequence.
-A pipelined bitonic half-merger of log2(``LANES``) compare-exchange stages sorts them.
-For a ``LANES`` that is not a power of two, a pipelined rotation first puts the start of A's window in lane 0.
-The half-merger then works on 8 inputs with the unused ones held below every key, and drops them after sorting.
-Padding with the largest key instead would break the bitonic order of a rotated sequence.
+A bitonic half-merger of log2(``LANES``) compare-exchange levels sorts them, with a register after each level but the last, and empty lanes sort last.
+An output stage with a spare register takes the beat that arrives while the output is held, so ``m_ready`` reaches only those two registers and not the lane loop.
 
-This unit is written and synthesized first, and its placed timing at SS decides how far the half-merger is pipelined.
+The merge's ``a_owned`` and ``b_owned`` inputs are tied high and its ``m_owned`` output is unused, because ownership is checked after the merge (see Segmented scan).
 
 Boundary detection
 ~~~~~~~~~~~~~~~~~~
 
 A valid record starts a group when its key differs from the previous valid record's key, the last record of the previous output beat included.
 The first record of a run always starts a group.
-Owned and out-of-range keys can never share a group, because equal keys have equal ownership.
-
-The compare between lane 0 and the previous beat's last record is made here, a stage ahead of the carry, so the carry loop does not contain it.
+The compare between lane 0 and the previous beat's last key is made here, a stage ahead of the carry, so the carry loop does not contain it.
+The stage also marks the last lane of the beat's first group, the last valid lane, and whether the open group closes before lane 0 or runs on into it.
 
 Segmented scan
 ~~~~~~~~~~~~~~
 
-A segmented prefix over the lanes accumulates the record count, the 64-bit sum and the two source flags of each group within the beat.
-It has log2(``LANES``) levels and is registered as timing needs.
+The first scan stage checks ownership once per lane, with the range registered in the slice.
+A record is owned when ``key >= key_lo`` and ``{1'b0, key} < key_hi``, so ``key_hi`` = 2^32 owns key 0xFFFFFFFF.
+A record outside the range keeps its place in the beat and is grouped as usual, and equal keys have equal ownership, so an owned key never shares a group with one outside the range.
+
+A segmented prefix over the lanes accumulates the record count (4 bits), the sum (35 bits) and the two source flags of each group within the beat.
+It has log2(``LANES``) levels, one per stage (3 at 8 lanes).
+The last stage also selects the totals of the beat's first and last groups and picks up to four closing results for the output slots.
 The method is the parallel prefix sum of *Heterogeneous Acceleration for Design Rule Checking*, section 3 ("Parallel prefix sums"), with a segment flag that stops the sum at a group start.
 
 Carry
 ~~~~~
 
-The open group (key, count, sum, source flags and owned flag) is held in one register from beat to beat.
-When lane 0 does not start a group, the carry joins the beat's first segment.
-The new carry is the last segment's total, with the old carry added when that segment is also the first and lane 0 did not start a group.
+The open group (count, sum and source flags) is held in one register from beat to beat, and its key comes from the boundary stage.
+When lane 0 does not start a group, the carry joins the beat's first group.
+The new carry is the last group's total, or the joined total when the beat holds a single group.
 
-This 64-bit add with its select must close in one cycle, because the next beat's first segment needs its result.
-The count add is 31 bits and saturates at 2^31 - 1, and a saturation pulses ``saturated``.
-The end of a run closes the open group and clears the carry.
+This 64-bit add with its select must close in one cycle, because the next beat's first group needs its result.
+The count add is 31 bits and saturates at 2^31 - 1, and a saturation pulses ``saturated`` one cycle later.
+The end of a run closes the open group.
+The carry register is not cleared, because the next run's first record always starts a group.
 
 Compaction
 ~~~~~~~~~~
 
-Compaction takes the groups that the beat closes and writes them to the result FIFO in key order, at most four per cycle.
-A beat that closes more than four groups, the run-end flush included, takes two or more cycles and stalls the merge.
-
-A group of out-of-range records is discarded here.
-``dropped_inc`` counts the out-of-range records as they pass, at most ``LANES`` per cycle, so that a long out-of-range group is counted beat by beat and the 4-bit port never overflows.
+The candidates of a beat are the closing carry, the first group and the groups that close in each lane.
+Compaction writes the owned ones to the gather stage in key order, at most four per cycle.
+The picks for the four output slots are formed a cycle ahead and held in flops, so the wide output multiplexers start from registers.
+A beat that closes more than four groups, the run-end flush included, takes two or more cycles and stalls the stages before it.
 The match flag of a result is set when both source flags are set.
 
-Result FIFO
-~~~~~~~~~~~
+Groups of out-of-range records are discarded here.
+``dropped_inc`` carries the number of out-of-range records of the beat that entered compaction in the previous cycle, so a long out-of-range group is counted beat by beat and the 4-bit port cannot overflow at 8 lanes.
 
-The FIFO holds 256 rows of four results in four ``dcu_sram_256x128``, one SRAM per slot.
+Gather and result FIFO
+~~~~~~~~~~~~~~~~~~~~~~
 
-* Results are gathered into a row of flops in slot order, and a full row is written whole.
-* The end of a run always writes the row in progress with ``last``, and an empty row when the run's results filled the previous row exactly or when the run closed no owned group.
+The gather stage collects results into a row of four in slot order.
+A full row is written whole, and the end of a run writes the row in progress with ``last``.
+When the run's results filled the previous row exactly, or the run closed no owned group, the closing row is empty.
+This gives each run one row with ``last``, which becomes the beat with ``result_last``.
+
+The FIFO holds 256 rows in four ``dcu_sram_256x128``, one SRAM per slot.
+
 * Each row's ``last`` is kept in flops (256 of them). Keep bits are not stored, because an empty slot has count 0.
-* A row is read whole. When the FIFO is empty, a row bypasses the SRAMs into the link register.
-
-This gives every run exactly one row with ``last``, which becomes the beat with ``result_last``.
+* While nothing is stored and the link has room, a row bypasses the SRAMs.
+* The FIFO decides from registered state only, so ``result_ready`` reaches no further than the two link registers.
 
 Link to the top
 ~~~~~~~~~~~~~~~
 
-The slice sends rows on ``result_data``, ``result_keep``, ``result_last`` and ``result_valid``, and takes ``result_ready``.
-Both sides are registered, and the top's stop sits directly above the slice.
+The slice drives ``result_data``, ``result_keep``, ``result_last`` and ``result_valid`` from the front of two link registers.
+``result_keep`` is derived from the count fields of the row.
+The top's stop directly above the slice takes the link into a skid buffer, so both sides are registered.
 
 Enable and drain
 ~~~~~~~~~~~~~~~~
 
-The slice keeps the difference between the numbers of ``last`` beats accepted on A and on B in a signed counter.
-It is wide enough for every beat that the skid buffer, staging and the merge queues can hold, since a stream can lead by at most that many runs.
-While ``enable`` is low, a stream is ready only when it is inside a run or behind the other stream, and its staging has room.
+The slice counts the ``last`` beats accepted on A minus those on B in a 9-bit signed lead, kept a cycle behind the pins.
+While ``enable`` is low, a stream is ready only while its count of ``last`` beats is below the larger of the two streams' counts (a stream inside a run counts one more).
 Both streams therefore stop at the same run boundary.
 
-``drained`` is high when ``enable`` is low, neither stream is inside a run, the difference is 0, and staging, the merge, the scan, the carry, the FIFO and the link register are all empty.
+``drained`` rises a cycle after the slice is disabled and stopped at that boundary, with no run open in the merge and staging, merge, scan, carry, compaction, gather, FIFO and link all empty.
 
 Top level
 ---------
@@ -176,65 +205,81 @@ Top level
 Registers and key-range table
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The registers and the key-range table live in the core domain.
-A key-range write is judged on ``drained`` as it stood before the cycle of the write, and a refused write sets ``REFUSED[s]``.
-``key_lo``, ``key_hi`` and ``enable`` reach the slices from flops.
+The registers and the key-range table are in the core domain.
+A key-range write is allowed while ``ENABLE[s]`` is 0 and the registered ``DRAINED[s]`` is 1, so a write in the cycle in which the slice drains is refused and sets ``REFUSED[s]``.
+Each slice takes its ``enable``, ``key_lo`` and ``key_hi`` from registered copies that can be placed beside it.
+A range only changes while its slice is drained, so the added cycles are not visible.
 
 Counters
 ~~~~~~~~
 
-``DISTINCT`` and ``MATCH`` count results where beats enter the output buffer, by ``result_slice``.
+``DISTINCT`` and ``MATCH`` count results as beats enter the output buffer, by ``result_slice``.
 ``DROPPED`` adds each slice's ``dropped_inc``.
-Each counter has a 16-bit latch that a read of its low word loads, and a read in the cycle of an increment returns the value before it.
+The increments are registered once before they reach the counters.
+
+Each counter is 48 bits, with the carry into the upper 16 bits registered.
+A read of the low word loads a 16-bit shadow with the upper bits of the value before any increment of the same cycle, so the pair is not torn.
 
 Register port
 ~~~~~~~~~~~~~
 
-``reg_req`` crosses into the core domain through a two-flop synchronizer.
-Address, write data and direction are held by the master while the request is high, and the core samples them only after it has seen the synchronized request.
-The core's acknowledge crosses back through a two-flop synchronizer, and the read data is loaded into a ``reg_clk`` register in the cycle before ``reg_ack`` rises.
+The ``reg_clk`` side forwards ``reg_req`` as a level, which crosses into the core domain through a two-flop synchronizer.
+The core samples address, write data and direction from the pins after it has seen the synchronized request, since the master holds them while the request is high.
+The core's acknowledge crosses back through a two-flop synchronizer, and the read data is loaded into a ``reg_clk`` register when the synchronized acknowledge arrives.
+A new request waits until the core has dropped the acknowledge of the previous one, which covers a request cut off by a register-port reset.
+
+The core's read-data register has a reset, so a write acknowledged before any read returns 0 and not an unknown.
 
 Result chain
 ~~~~~~~~~~~~
 
 Four stops in the north strip, one above each slice, pass beats west to east to the output buffer.
-Each stop has a two-entry skid buffer, so its ``ready`` is registered at every hop and the chain still moves one beat per cycle.
+Each stop takes its slice's link and the upstream chain into two-entry skid buffers, so ``ready`` is registered at each hop and the chain still moves one beat per cycle.
 A combinational ``ready`` along the whole chain would run about 510 um, and a registered one without the skid buffer would halve the throughput.
 
-Stop ``s`` adds the slice number to its own slice's beats.
-When it holds a beat from upstream and one from its slice, it sends its own slice's beat once in every ``s`` + 1 beats.
-Every slice with backlog then gets at least a quarter of the output beats, and each slice's beats stay in order.
+Stop ``s`` adds the slice number to the beats of the slice below it.
+When it holds a beat from upstream and one from its slice, it sends the local slice's beat once in ``s`` + 1 beats.
+Each slice with backlog then gets a quarter of the output beats (750 each in the workload run's window), and each slice's beats stay in order.
+The grant steers 519 bits, so it is formed a cycle ahead from the next state of both skid buffers and held in one flop per 64 bits.
 
 Output buffer and output link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The output buffer holds 512 beats in eight ``dcu_sram_256x128``, as two banks of four slots.
-Bank interleaving and the write hold buffer work as in staging.
-Each beat's slice and ``last`` are kept in flops (512 x 3), and ``result_keep`` is derived from the counts on the way out.
-The output link is driven from a two-entry skid buffer at the east edge.
+The output buffer holds 512 beats in eight ``dcu_sram_256x128``, as two banks of four slots with even beats in bank 0.
+
+* The read always wins its bank. A write that meets it in the same bank is parked in a one-beat register and written a cycle later.
+* Each beat's slice and ``last`` are kept in flops (512 x 3). Their read is split over the two cycles of the SRAM read, with a one-hot copy of the read pointer selecting a row in each group of 32.
+* ``result_keep`` is derived from the count fields on the way out.
+* A read is issued only while fewer than four beats are outstanding, and the beats go into a four-entry queue behind a head register that drives the output link.
+* Beats taken at the link are counted from a registered copy of the take, which keeps ``result_ready`` out of the read decision.
 
 TAP
 ~~~
 
 The TAP is the IEEE 1149.1 state machine in the ``tck`` domain, with the instructions and data registers listed in the DCU interface note.
 
-* The controller state, the instruction register and the mode flop are reset asynchronously by ``trst_n``, so the block leaves scan mode at power-up with ``tck`` stopped.
-* ``tdo`` is launched from a flop on the falling edge of ``tck``.
-* ``test_mode`` is the decoded SCAN_MODE instruction. It is static during test and has no synchronizer.
-* Update-IR of BIST_START toggles a flop whose level crosses into the core domain, where a synchronizer and an edge detector make the one-cycle ``bist_start``.
-* The Test-Logic-Reset state drives ``bist_abort`` as a level, through a synchronizer in the core domain. BIST therefore stops on ``trst_n`` and on a reset through ``tms`` alike, and it can only start once the TAP has left Test-Logic-Reset, which loading BIST_START requires anyway.
+* The controller state, the instruction register, the mode and start flops and ``tdo`` are reset asynchronously by ``trst_n``, so the block leaves scan mode at power-up with ``tck`` stopped. These flops are DFFASRHQN cells and are kept out of the scan chains.
+* ``tdo`` is launched from a flop on the falling edge of ``tck``, and is 0 outside the Shift states.
+* ``test_mode`` is the decoded SCAN_MODE instruction ANDed with ``trst_n``, so the pin alone turns scan mode off. It is static during test and has no synchronizer.
+* BIST start is a level that rises at Update-IR of BIST_START and falls at the next Capture-IR or Test-Logic-Reset. The core synchronizes it and starts BIST on its rising edge.
+* ``bist_abort`` is a level while the TAP is in Test-Logic-Reset, set asynchronously by ``trst_n``. The core synchronizes it, so BIST stops on ``trst_n`` and on a reset through ``tms`` alike.
 
 BIST
 ~~~~
 
 Each slice has a March C- engine for its twelve SRAMs, and the top has one for its eight.
 All engines run in parallel at the core clock with solid 0 and 1 backgrounds.
-An engine takes its SRAMs through the wrapper's BIST port and checks every read one cycle later on the wrapper's all-ones or all-zeros reduction.
+One pass runs over 256 addresses, and the 64-word staging SRAMs take part only below address 64.
+March C- makes 10 accesses per address, so a run takes about 2,600 ``clk`` cycles.
+The ``tap_bist`` run on the current RTL saw ``done`` within 2,973 ``clk`` cycles of the first BIST_START, which includes the crossings between ``tck`` and ``clk``.
 
+An engine drives the wrappers' BIST ports from flops and checks each read on the registered all-ones or all-zeros reduction of the wrapper.
 Solid backgrounds and whole-word reductions cannot detect coupling between bits of one word.
 We accept that because the macros are abstract models and March C- is the required algorithm.
 
-The status (done, pass, aborted, first failing index and the 56-bit map) stays unchanged from ``done`` until the next start or reset.
+The core's BIST control takes start and abort from the TAP through synchronizers and gives each engine a separate start and abort flop.
+Its edge flop resets to 1, so a start level that is already high when the core leaves reset does not start BIST.
+The status (done, pass, aborted, first failing index and the 56-bit map) is held from ``done`` until the next start or core reset, and ``done`` rises three cycles after the engines finish.
 ``done`` crosses into the ``tck`` domain through a synchronizer, and the other bits are captured only once it is seen.
 BIST overwrites every SRAM, so the core must be reset before traffic follows it.
 
@@ -250,18 +295,17 @@ Output buffer, top      ``fakeram_256x128``  16.72 x 84.0  1,404.5     8
 ======================  ===================  ============  ==========  =====
 
 That is 12 SRAMs per slice and 56 in all.
-Each macro has every signal pin on its west edge, which is its long edge, on M4, and it blocks M1 to M4 only, so M5 and above can route over it.
-Every SRAM stands behind a wrapper (``dcu_sram_64x256`` or ``dcu_sram_256x128``) that adds the BIST port and the read reductions.
+Each macro has its signal pins on its west edge, which is its long edge, on M4, and it blocks M1 to M4 only, so M5 and above can route over it.
+Each SRAM stands behind a wrapper (``dcu_sram_64x256`` or ``dcu_sram_256x128``) that adds the BIST port and the read reductions.
 
 A read takes one cycle and returns the old word during a write to the same address.
 The simulation models hold their output while ``ce`` is low.
-The kit's own behavioural model of the 256x128 ORs write data into the stored word and drives X on a read with ``ce`` low, so every simulation, netlists included, uses our models.
+The kit's own behavioural model of the 256x128 ORs write data into the stored word and drives X on a read with ``ce`` low, so the project's simulations use the models in ``rtl/models``.
 
 The macros' timing view is a single typical view (0.7 V, 25 C).
 It gives an access time of about 218 ps and setup and hold of 50 ps on every input at every corner.
-Every SRAM timing figure in this document is therefore an estimate, and timing derates the SRAMs by 10% against 5% for cells and nets.
-The wrapper's BIST multiplexers sit on every SRAM input, and its reductions load every output.
-The 50 ps hold requirement at the FF corner needs hold buffers on most SRAM inputs, and they are counted in the cell estimates.
+All SRAM timing figures in this document are therefore estimates, and timing derates the SRAMs by 10% against 5% for cells and nets.
+The 50 ps hold requirement at the FF corner needs about five hold buffers on most SRAM inputs, so the slice floorplan keeps room for them along each pin edge.
 
 Clocks
 ------
@@ -277,12 +321,15 @@ Clock        Period               Drives
 The three clocks are asynchronous to each other.
 Setup uncertainty is 22 ps and hold uncertainty 8 ps.
 
-A single tree at the top drives the four slice clock pins, the top's flops and the top's SRAMs.
-Each slice's clock pin sits at the centre of its north edge, right under its stop.
-The top's tree is balanced against the slice's own insertion delay, taken from the slice's timing view, so that the registers on both sides of the slice boundary see the same latency.
+All timing figures in this document come from placement with ideal clocks.
+The clock structure is one tree at the top to the four slice clock pins, the top's flops and its SRAMs, balanced against each slice's insertion delay from its timing view.
+Each slice's clock pin sits at the centre of its north edge, under its stop.
 
 Clock gates are ICG cells behind ``dcu_clock_gate``, with ``scan_enable`` on ``scan_en``.
-Every gate's enable is ORed with its domain's reset, so gated flops see the reset.
+Each gate's enable is ORed with its domain's reset, so gated flops see the reset.
+
+The constraints have no clock groups.
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` and has its hold check removed with a false path.
 
 .. list-table::
    :header-rows: 1
@@ -290,43 +337,46 @@ Every gate's enable is ORed with its domain's reset, so gated flops see the rese
    * - Crossing
      - From, to
      - Method
-   * - ``reg_req``
+     - Bound
+   * - ``reg_req``, and address, write data and direction from the pins
      - ``reg_clk``, ``clk``
-     - two-flop synchronizer
-   * - address, write data, direction
-     - ``reg_clk``, ``clk``
-     - held stable, sampled after the synchronized request
-   * - acknowledge
+     - two-flop synchronizer, data held by the master and sampled behind it
+     - 3,240.7 ps (the port's 2.5 ns plus one core period)
+   * - acknowledge, read data
      - ``clk``, ``reg_clk``
-     - two-flop synchronizer
-   * - read data
-     - ``clk``, ``reg_clk``
-     - held stable, sampled after the synchronized acknowledge
-   * - BIST start toggle, ``bist_abort``
+     - two-flop synchronizer, data held and sampled behind it
+     - 740.7 ps
+   * - BIST start and abort levels
      - ``tck``, ``clk``
      - two-flop synchronizer
-   * - BIST ``done``
+     - 740.7 ps
+   * - BIST ``done``, status bits
      - ``clk``, ``tck``
-     - two-flop synchronizer
-   * - BIST status bits
-     - ``clk``, ``tck``
-     - stable while ``done`` is high
+     - two-flop synchronizer, status held and captured behind it
+     - 740.7 ps
    * - ``test_mode``
      - ``tck``, all
-     - static during test
+     - static during test, held by case analysis in each mode
+     - none
+   * - ``rst_n``, ``reg_rst_n``, ``trst_n`` pins
+     - asynchronous
+     - reset synchronizers, or the scan bypass
+     - 10 ns
 
-Each crossing path is bounded by one period of the receiving clock (``set_max_delay`` with clock latency ignored) and has no hold check.
+A trial run of the sign-off crossing check passed on the top (16 of 16 items) and on the slice (6 of 6).
+It lists the reset pins and the paths from the lockup latches to ``scan_out`` with their reasons, without verifying them.
 
 Resets
 ------
 
 Each clock domain resets alone, with the outcomes given in the DCU interface note.
 
-* ``rst_n`` and ``reg_rst_n`` pass through ``dcu_reset_sync`` in their own domain, for assertion as well as release.
-* The synchronizer's output reaches every reset flop of the domain in the same cycle through a buffer tree, with no register stage. The slices' ``rst_n`` is part of that tree, which is why it has a 350 ps budget.
-* Stream ``ready``, ``result_valid`` and ``reg_ack`` come from flops reset on the same edge as the logic behind them. A neighbour on the same clock therefore sees them change only with that clock.
-* ``trst_n`` resets the TAP's state, instruction and mode flops asynchronously.
-* In scan mode ``dcu_reset_sync`` is bypassed, and ``rst_n`` and ``reg_rst_n`` drive the reset straight from the pins.
+* ``rst_n`` and ``reg_rst_n`` pass through ``dcu_reset_sync`` in their domain, for assertion as well as release. The synchronized core reset is low after the second ``clk`` edge after the pin falls.
+* The top's core logic resets on the next edge. Each slice registers its ``rst_n`` once more and enters reset one edge after the top.
+* The handshake outputs are gated at the top's ports, so they are low from the second edge. Stream ``ready`` is gated by four copies of the core reset synchronizer, one beside each slice's ports, and ``result_valid`` by a fifth copy at the output link. ``reg_ack`` and ``reg_rdata`` are gated by the synchronized register-port reset.
+* A beat that a slice takes between the second edge and its reset is cleared with the slice, while the source still holds it because ``ready`` was already low at the port.
+* ``trst_n`` resets the TAP flops asynchronously.
+* In scan mode ``dcu_reset_sync`` is bypassed, and ``rst_n`` and ``reg_rst_n`` drive the resets straight from the pins. The handshake outputs then follow the pin.
 
 Datapath flops have no reset.
 Control flops have a synchronous reset, because the scan flops have no asynchronous one.
@@ -351,20 +401,20 @@ Modes and corners
      - 10 ns
      - 10 ns
      - 20 ns
-     - ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n`` = ``reg_rst_n`` = 1
+     - ``scan_en`` = 1, ``test_mode`` = 1
    * - ``capture``
      - 740.7 ps
      - 5 ns
      - 20 ns
-     - ``scan_en`` = 0, ``test_mode`` = 1, ``rst_n`` = ``reg_rst_n`` = 1
+     - ``scan_en`` = 0, ``test_mode`` = 1
    * - ``bist``
      - 740.7 ps
      - 5 ns
      - 20 ns
      - ``scan_en`` = 0, ``test_mode`` = 0
 
-In shift and capture the reset pins are held at 1 by case analysis.
-The test program keeps them inactive in scan, because the chains already control the synchronizers' flops, and a reset from the pin at capture speed would need a 740.7 ps path to every reset flop.
+At the top ``test_mode`` is held through the QN pin of the TAP's scan-mode flop, which is its only output.
+In shift, ``clk`` and ``reg_clk`` come from one tester source, so the two are timed together and the lockup latches between their chains keep their hold checks.
 
 ======  =============  =================
 Corner  Conditions     Used for
@@ -374,34 +424,36 @@ FF      0.77 V, 0 C    hold
 TT      0.7 V, 25 C    power and IR drop
 ======  =============  =================
 
-Every mode is checked at every corner, with 5% OCV derates early and late.
+Each mode is checked at each corner, with 5% OCV derates early and late.
 At most 32% of cells may be SLVT.
+Synthesis uses LVT and RVT cells, and timing repair in layout may also use SLVT (3.7% of the slice's cells in the slice placement and 12.4% of the top's cells in the top placement).
 
 Test
 ----
 
 The design has full scan with ASAP7's SDFH flops, which have only a QN output and no asynchronous reset.
+The flow swaps in the scan flops after synthesis and stitches the chains after global placement, ordered by placement.
 
-=========================  ===============================  =========================
+=========================  ===============================  =================================
 Item                       Slice                            Top
-=========================  ===============================  =========================
+=========================  ===============================  =================================
 Chains                     24 (``scan_in[24s+23:24s]``)     8 (``scan_in[103:96]``)
 Length spread              within 2%                        within 2%
-Flops (estimate)           about 18,000                     about 9,000
-Chain length (estimate)    about 750                        about 1,100
-=========================  ===============================  =========================
+Flops in chains            20,581                           14,976 (14,938 ``clk``, 38 ``reg_clk``)
+Chain length               857 to 858                       1,872
+=========================  ===============================  =================================
 
-Chains are stitched by placement after the first global placement.
-A DLLx1 lockup latch ends each slice chain, and one sits wherever a chain changes clock domain.
-The ``reg_clk`` flops join one of the top's chains behind such a latch.
-The TAP's flops are kept out of the chains.
-They reset asynchronously, and shifting them would change ``test_mode`` in the middle of a test.
+The figures come from the chain lists of the slice placement and the top placement.
 
-``test_mode`` comes from the SCAN_MODE instruction and ``scan_en`` is a pin.
-Shift runs at 100 MHz, so one load of the longest chain takes about 11 us (estimate).
+* A DLLx1 lockup latch ends each chain, and one sits wherever a chain changes clock domain.
+* The 38 ``reg_clk`` flops end the top's chain 7, behind a lockup latch.
+* The 83 ``tck`` flops of the TAP are kept out of the chains. They reset asynchronously, and shifting them would change ``test_mode`` in the middle of a test.
+* ``test_mode`` comes from the SCAN_MODE instruction, and ``scan_en`` is a pin.
+* Shift runs at 100 MHz, so one load of the longest chain (1,872 flops) takes about 18.7 us.
 
-At capture speed the path from a slice's lockup latch to its ``scan_out`` pin has half a cycle less the 300 ps budget, about 70 ps.
-If it fails in the capture mode, it gets a written exception in that mode rather than a moved latch, because the tester observes ``scan_out`` only during shift.
+Because each chain ends in a lockup latch that is transparent while ``clk`` is low, ``scan_out`` changes on the falling edge.
+Its output delay is therefore referenced to the falling edge of ``clk`` at both levels.
+Against the rising edge, the latch would leave half a period less the budget in the functional and capture modes.
 
 The BIST engines, the wrapper multiplexers and the reductions are scanned like the rest of the logic.
 
@@ -409,7 +461,7 @@ Floorplan
 ---------
 
 No SRAM may be turned by 90 degrees, because a FinFET process does not allow it.
-Every macro is placed R0, R180, MX or MY, and CI checks this.
+Each macro is placed R0, R180, MX or MY, and the floorplan check in CI holds the placed design to this.
 
 Slice
 ~~~~~
@@ -420,108 +472,128 @@ Slice
    * - Object
      - Placement
    * - Stream A staging
-     - column of four on the west edge, MY, pins facing the centre
+     - column of four on the west edge, MY, pins facing the centre, from the south edge up
    * - Stream B staging
      - column of four on the east edge, R0, pins facing the centre
    * - Result FIFO
-     - row of two mirrored pairs at the north (MY, 12 um channel, R0), each channel opening south to the logic
+     - two mirrored pairs (MY and R0) at the north, one at the west edge and one at the east edge above the staging columns, each pair facing a 19.44 um channel
    * - Logic
-     - centre, between the staging columns and below the result row
+     - centre, between the staging columns and the result pairs
    * - Stream pins
-     - south edge, A under the west half, B under the east half
-   * - Result link and control pins
-     - north edge
+     - south edge between the staging columns, A in the west half and B in the east half, on M3 and M5
+   * - Result link pins
+     - outer parts of the north edge, on M5
+   * - Control, status, BIST and scan pins
+     - middle 30% of the north edge, on M5
    * - Clock pin
      - centre of the north edge
 
-The staging columns stand 5 um above the south edge, with 2 um between stacked SRAMs (193.2 um per column), and the result row stands 5 um below the north edge.
-Stream pins are spread over their half at about 7 per um on M3 and M5.
-Pins under a staging column reach the logic along the band below it and on M6 over the SRAMs.
-
-Each result pair puts 534 signal pins on its channel.
-A 12 um channel offers about 580 tracks on M3 and M5 at its south opening, and M5 over the two SRAMs beside it adds about 700 more.
-
-Signals use M1 to M6.
-The core is sized for 66% utilization, counting cells, taps and macros over the core.
+* The staging SRAMs stack without gaps (187.2 um per column), and the result row stands at the top of the core.
+* North pins use M5 alone because they stand over the result SRAMs, whose obstructions reach M4.
+* Each macro has a halo of 2.16 um in x and 1.08 um in y. A 19.44 um channel keeps rows of over 14 um between the halos, so those rows get taps.
+* Row pieces under 14 um beside a macro get no tap, and the flow blocks them.
+* Each SRAM input needs about 50 ps of hold, some five buffers, close to its pin. A soft blockage 4.32 um wide along each pin edge keeps logic out during global placement and leaves the strip to the buffers of repair and legalization.
+* Signals use M1 to M6.
 
 Top
 ~~~
 
-* The four slices stand in a row from west to east, 10 um apart.
-* A south margin of 5 um holds the port buffers of the stream links, each under its slice.
-* A north strip holds the top's logic: the register port, the TAP and BIST control above the middle of the row, and the four stops, each above its slice.
-* The output buffer's eight SRAMs stand in a column region at the east end, below the strip, beside slice 3 and 10 um from it. They form two rows of two mirrored pairs (MY, 12 um channel, R0) on either side of a 20 um band for the buffer's logic, into which every channel opens. The output link leaves the east edge beside them.
-* The register port, TAP, scan, clock and reset pins sit on the north edge.
+* The four slices stand in a row from west to east, 9.936 um apart, on a south margin of 4.32 um that holds the port buffers of the stream links.
+* Each stream pin lies on the south edge under the slice pin it feeds, on the same layer.
+* The strip runs above the slices and holds the stops, the register port, the TAP and BIST control, placed by the tool.
+* The reset synchronizer copy that gates ``result_valid`` is moved beside that pin after global placement, because the 330 ps output budget leaves about 390 ps for its path inside the block.
+* The output buffer's eight SRAMs stand in a column at the east end, beside slice 3 and under the strip. They form two rows of two mirrored pairs (MY and R0), bank 0 in the upper row, with a 19.136 um channel in each pair and 11.04 um between the rows.
+* The output link leaves the east edge below the SRAM rows, on M4 and M6, with the handshake at the north end.
+* Each slice's scan ports stand on the north edge above it, beside two of the top's eight chain pairs. The register port and TAP pins sit above slice 0, and ``rst_n``, ``clk`` and ``scan_en`` over the middle channel.
 
-Top signals use M1 to M7.
-Over a slice only M7 is available, and it runs vertically, so every horizontal top net uses the strip or the margins.
-The top's own utilization is reported, not targeted, because routing sets the strip's depth.
-
-Strip depth
-~~~~~~~~~~~
-
-The widest cut of the strip carries the result chain, about 530 signals (512 data bits, keep, last, slice, valid and ready).
-Each slice's control and status add about 90 signals (key range, enable, drained, error and increment pulses, BIST), and the counter read-back about 45.
-With the register block above the middle of the row, at most two slices' control crosses any cut, so the worst cut carries about 760 signals.
-
-M4 and M6 give 20.8 and 15.6 tracks per um, and we leave M2 to the strip's cells.
-At 60% of those tracks the strip needs 760 / 21.9 = 35 um, and 5 um more along the north edge for the pins and their buffers gives a strip depth S of 40 um (estimate).
+Top signals use M2 to M7, and the clock M4 to M7.
+Over a slice only M7 is available, and it runs vertically, so horizontal top nets use the strip and the margins.
+The utilization of the top's region is reported, not targeted, because routing sets the strip's depth.
+In the top placement it was 24.6% of the top's region (82,727 um2, with 9,091 um2 of cells and 11,236 um2 of SRAMs).
 
 Sizes and outline
 ~~~~~~~~~~~~~~~~~
 
 The macro area is 8 x 1,556.1 + 4 x 1,404.5 = 18,067 um2 per slice and 8 x 1,404.5 = 11,236 um2 at the top.
 
-The slice's cell area is an estimate of about 11,200 um2.
-It counts about 18,000 scan flops of 0.36 um2 (SDFHx1) and 52,000 other cells of about 0.09 um2 on average.
-The slice core area is then
+The slice floorplan sizes its core from the synthesized netlist:
 
-  A_s = (18,067 + 11,200) / 0.66 = 44,300 um2.
+  A_s = (18,067 + 1.20 x cell area) / 0.66,
 
-The output buffer column is two pairs of 16.72 + 12 + 16.72 = 45.4 um with 2 um between them, plus a 5 um east margin for the output link's buffers, so W_b = 97.9 um.
+where 1.20 is the growth of cell area from synthesis to the end of placement (scan flops, port buffers, repair and taps), as the slice placement measured it.
+The height H_s follows the top's outline of about 2.2:1 with the slices in a row.
+With the die taken as (4 W_s + 132) by (H_s + 50), and W_s = A_s / H_s, that gives
 
-With slice height H_s and width W_s = A_s / H_s, the die is
+  2.2 H_s^2 - 22 H_s - 4 A_s = 0.
 
-  (4 W_s + 3 x 10 + 10 + W_b) by (5 + H_s + S),
+H_s is at least a staging column, a result SRAM and a 20 um gap (4 x 46.8 + 84 + 20 = 291.2 um).
+The core height steps by 2.16 um and the width by 0.432 um, so macro edges stay on the row and track grid, and the die adds a 2.16 um margin on each side.
 
-where the three 10 um terms are the channels between slices and the last one separates slice 3 from the buffer column.
-Solving for 2.2:1 with S = 40 um gives
+The top reads the slice's size from its abstract.
+Its die width is 4 slice pitches (slice width plus one 9.936 um channel, on the 0.432 um grid) plus the output-buffer column, and its height is the 4.32 um margin, the slice and the strip.
 
-  4 A_s / H_s + 137.9 = 2.2 (45 + H_s), so H_s = 292.8 um and W_s = 151.3 um.
+.. list-table::
+   :header-rows: 1
 
-=====================================================  ======================================
-Figure                                                 Value (estimate)
-=====================================================  ======================================
-Slice outline                                          151.3 x 292.8 um
-Die                                                    743.1 x 337.8 um, 2.20:1, 0.251 mm2
-Gap between a staging column and the result row        292.8 - 5 - 193.2 - 84 - 5 = 5.6 um
-Logic width between the staging columns                151.3 - 2 x 33.25 = 84.8 um
-Top's own region (die less slices)                     73,800 um2
-Top cells (about 9,000 flops and 19,000 other cells)   about 5,000 um2
-Top utilization                                        (5,000 + 11,236) / 73,800 = 22%
-=====================================================  ======================================
+   * - Figure
+     - Value
+     - Source
+   * - Slice cell area read by the floorplan
+     - 10,352 um2
+     - synthesis of the current RTL
+   * - Slice core area A_s
+     - 46,196 um2 (H_s = 294.9 um from the ratio, above the least height)
+     - slice floorplan
+   * - Slice core and die
+     - 156.4 x 295.9 um, die 160.7 x 300.2 um
+     - slice floorplan
+   * - Slice utilization after placement
+     - 66.0%
+     - slice placement
+   * - Output-buffer column
+     - 2 x 35.856 + 2 x 16.72, on the grid 105.4 um
+     - top floorplan
+   * - Strip depth
+     - 45.36 um
+     - top floorplan
+   * - Die
+     - 788.0 x 349.9 um, 2.25:1, 0.276 mm2
+     - top floorplan
 
-The result row's two pairs take 90.9 um, more than the 84.8 um between the staging columns.
-The row therefore stands north of the columns, which is why the slice is taller than it is wide, and both of its channels open into the logic between the columns.
+The slice equation assumed 132 um of extra width (three channels, a 10 um gap and a 92 um column) and 50 um of extra height.
+The column came out at 105.4 um, and the channel before it is one of the four pitches, so the top reached 2.25:1 against the 2.21:1 that the slice floorplan reports.
+The floorplan check accepts 2.2:1 within 0.1.
+
+On the trial synthesis (9,633 um2 of cells) the least height governed, and the slice was 158.5 x 295.9 um in a die of 779.3 x 345.6 um.
+
+Strip depth
+~~~~~~~~~~~
+
+The strip carries the result chain from stop to stop, about 530 signals (512 data bits, keep, last, slice, valid and ready) at each stop boundary.
+M2, M4 and M6 give some 64 tracks per um together, so at 45.36 um the chain takes under a fifth of the tracks.
+The rest is left to the stops' cells and the slice links that turn into the strip.
+The top's trial global route after placement ended with no overflow, with 0.5% of the die above 100% of what detailed routing can fill.
 
 Power
 -----
 
-* Slice: M1 and M2 rails, M5 and M6 straps, and the power pins on M6. The SRAMs' M4 power pins are reached from the M5 straps over them.
-* Top: the same rails and straps in its own regions, with M8 and M9 for power only, fed from bumps at 50 um pitch for each rail.
-* The top's M8 straps lie over the slice's M6 pins of the same rail and drop stacked vias onto them, so over a slice M7 only carries the via landings. The slice's M6 strap pitch must divide the top's M8 pitch, and the slices are placed so that the two line up.
+* Slice: M1 rails with M2 doubled over them, and M5 and M6 straps at a 5.4 um pitch. The M6 straps are the block's supply pins. The SRAMs' M4 supply bars are reached from the M5 straps over them.
+* Top: the same rails and straps where the top's cells stand, with VDD and VSS straps on M7 (0.544 um wide, a pair every 10.8 um) over the whole die. The M7 straps drop onto the slices' M6 pins.
+* M8 and M9 carry power only, in 1.6 um straps at a 50 um pitch that feed M7.
+* A bump of each rail stands where that rail's M8 and M9 straps cross, so each rail's bumps lie 50 um apart, with the other rail halfway between.
 
 Static drop may be 3% per rail at 1.25 times the power of the all-lanes workload with four-record groups.
 Static drop scales with current, so that is 3% / 1.25 = 2.4% at the workload's power.
 The drops of the two levels add, and we give 0.6% to the slice and 1.8% to the top, which is 4.2 mV and 12.6 mV at the TT corner's 0.7 V.
 
 SRAM power for IR analysis is 3 mW per 64x256 and 5 mW per 256x128, so 44 mW per slice and 40 mW for the output buffer.
-Cell power comes from the activity of the testbench's workload run.
+Cell power comes from the activity of the workload run.
+No IR analysis has been run yet.
 
 Port budgets
 ------------
 
-The slice's budgets are derived from the top's at the 740.7 ps period.
+The slice's budgets are derived from the top's at the 740.7 ps period, and the budgets count from the mean clock arrival at the port registers.
 
 .. list-table::
    :header-rows: 1
@@ -535,15 +607,18 @@ The slice's budgets are derived from the top's at the 740.7 ps period.
    * - ``result_*``, ``result_ready``
      - 300 ps
      - registered on both sides, stop directly above
-   * - ``key_lo``, ``key_hi``, ``enable``, ``bist_start``, ``bist_abort``, ``rst_n``, ``test_mode`` inputs
+   * - ``rst_n``, ``key_lo``, ``key_hi``, ``enable``, ``bist_start``, ``bist_abort``, ``test_mode`` inputs
      - 350 ps
      - registered on both sides
    * - ``drained``, ``order_error_a``, ``order_error_b``, ``saturated``, ``dropped_inc``, ``bist_done``, ``bist_fail`` outputs
      - 350 ps
      - registered on both sides
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_in``
      - 300 ps in every mode
      - project's own
+   * - ``scan_out``
+     - 300 ps after the falling edge of ``clk``, in every mode
+     - each chain ends in a lockup latch
 
 .. list-table::
    :header-rows: 1
@@ -560,43 +635,67 @@ The slice's budgets are derived from the top's at the 740.7 ps period.
      - 10 ns on the rising edge of ``tck``
    * - ``tdo``
      - 10 ns on the falling edge of ``tck``
-   * - ``scan_en``, ``scan_in``, ``scan_out``
+   * - ``scan_en``, ``scan_in``
      - 200 ps on ``clk`` in every mode
+   * - ``scan_out``
+     - 200 ps after the falling edge of ``clk``, in every mode
+   * - ``rst_n``, ``reg_rst_n``, ``trst_n``
+     - 10 ns maximum delay, no hold check
 
 The top's scan ports take 200 ps so that the slice's 300 ps covers them with 100 ps for the top's buffer and the wire through the strip.
 
 IEEE 1149.1 launches TDO on the falling edge, and a 10 ns output delay against the rising edge would leave no time at all.
 The specification's limit for ``tdo`` is 10 ns without an edge, and we read it against the falling edge.
 
-Estimates
----------
+In scan the reset pins drive the resets through the bypass, and the tester holds them still for whole shift cycles, so they are bounded to one shift period.
 
-Each figure below is replaced by the run that measures it.
+Estimates and measured figures
+------------------------------
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Estimate
-     - Measured by
-   * - Slice and top cell counts, ``LANES``
-     - 70,000 and 28,000, 8 lanes
-     - first synthesis
-   * - Slice cell area, core area and outline
-     - 11,200 um2, 44,300 um2, 151.3 x 292.8 um
-     - first synthesis, then the slice floorplan
+     - Measured
+     - Run
+   * - Slice cells, ``LANES``
+     - 70,000, 8 lanes
+     - 60,937 at 8 lanes (63,715 on the current RTL)
+     - trial synthesis
+   * - Top cells
+     - 28,000
+     - 41,325
+     - top synthesis
+   * - Slice outline
+     - 151.3 x 292.8 um
+     - 160.7 x 300.2 um
+     - slice floorplan
    * - Strip depth and die
      - 40 um, 743.1 x 337.8 um
-     - the top's global-route congestion
-   * - Merge loop slack and half-merger stages
+     - 45.36 um, 788.0 x 349.9 um, no global-route overflow
+     - top floorplan and trial global route
+   * - Slice setup and hold slack, ideal clocks
      - not estimated
-     - placed timing of the merge at SS
+     - +28.7 ps at SS, +2.4 ps
+     - slice placement
+   * - Top setup and hold slack, ideal clocks
+     - not estimated
+     - +37.4 ps at SS (-11.8 ps with global-route parasitics), -3.0 ps
+     - top placement
    * - SRAM access, setup and hold
      - 218 ps, 50 ps, 50 ps at every corner
      - none, the macros have a typical view only
+     - none
    * - Chain lengths and shift time
      - 750 and 1,100 flops, 11 us per load
-     - chain list of the stitched netlist
+     - 858 and 1,872 flops, 18.7 us per load
+     - chain lists of the placements
+   * - BIST run
+     - about 2,600 ``clk`` cycles
+     - done within 2,973 cycles of BIST_START
+     - ``tap_bist``
    * - Static IR drop
      - within 0.6% and 1.8%
-     - IR analysis with the workload's activity
+     - not run
+     - none

@@ -1,0 +1,23 @@
+run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+01_trial_synthesis_lanes8,2026-12-22,dcu_slice,synthesis,-268.5,-58554.0,,,,27276.4,60937,"LANES = 8 chosen. 18161 flops. Slack before repair with ideal clocks, area as synthesis reports it. Estimated placed miss 14 ps."
+01_trial_synthesis_lanes4,2026-12-22,dcu_slice,synthesis,,,,,,,,LANES = 4. Cell count not recorded.
+01_slice_synthesis_current,2026-12-22,dcu_slice,synthesis,,,,,,27994.9,63715,Current RTL at LANES = 8. 20581 flops. Estimated placed slack +1 ps.
+02_slice_place_first,2026-12-22,dcu_slice,placement,-285,,,,,,,Worst paths from the lockup latches to scan_out against the rising edge. Report not kept.
+02_slice_place,2026-12-22,dcu_slice,placement,18.3,0.0,0.2,,,46916.6,67762,"Falling-edge scan_out budget, stream pins between the staging columns, SLVT in repair, soft keep-outs at SRAM pin edges. Die 158.5 x 295.9 um, utilization 66.0%, SLVT 5.8%. Area is the die."
+02_slice_place_current,2026-12-22,dcu_slice,placement,28.7,0.0,2.4,,,48249.8,70227,"Current RTL. Die 160.7 x 300.2 um, utilization 66.0%, SLVT 3.7%, chains of 857 to 858. Area is the die."
+03_top_synthesis_first,2026-12-22,dcu_top,synthesis,,,,,,,38562,Slices as abstracts of the trial netlist. 14096 flops. Estimate 28000 cells.
+03_top_place_first,2026-12-22,dcu_top,placement,-87.2,-617.0,1.6,,,269335.8,50372,"Die 779.3 x 345.6 um (2.25:1). Fails at scan_out[96], scan_in[100], bist_abort to u_slice0, output-buffer sideband and a counter carry. SLVT 13.5%. Max-slew violations, count not recorded. Area is the die."
+03_top_global_route_first,2026-12-22,dcu_top,global route,-30.7,-141.8,0.8,0,,269335.8,50372,Trial global route after the first placement. Setup and hold with its parasitics. Area is the die.
+03_top_synthesis_fixed,2026-12-22,dcu_top,synthesis,,,,,,,41325,"RTL fixes of the first placement, slices as abstracts of the current RTL. 15059 flops."
+03_top_place_fixed,2026-12-22,dcu_top,placement,-20.3,-20.3,-3.2,,,275725.8,52789,Die 788.0 x 349.9 um (2.25:1). Fails at result_valid only. Hold miss from scan_in[99]. SLVT 12.7%. 6 max-slew violations. Area is the die.
+03_top_global_route_fixed,2026-12-22,dcu_top,global route,23.1,0.0,-3.2,0,,275725.8,52789,"Trial global route after the second placement. 22 max-slew violations, the worst at the slices' test_mode pins. Area is the die."
+03_top_place_link_reset,2026-12-22,dcu_top,placement,37.4,0.0,-3.0,,,275725.8,52395,Output link reset synchronizer moved beside the result_valid pin. SLVT 12.4%. 5 max-slew violations. Area is the die.
+03_top_global_route_link_reset,2026-12-22,dcu_top,global route,-11.8,-11.8,-3.0,0,,275725.8,52395,"Trial global route after the third placement. Fails inside the upstream skid buffer of stop 2. 31 max-slew violations, up to 4.1 ns on the test_mode net. Area is the die."
+04_bench_first,2026-12-22,dcu_top,bench,,,,,,,,"reset_core 7 errors, reset_reg 3, reset_tap 12, tap_bist 1. Handshake outputs one edge late."
+04_bench_top,2026-12-22,dcu_top,bench,,,,,,,,"11 runs pass. results_per_kcycle 3968, peak_records_per_kcycle 32000. Lines 99.3%, branches 96.2%. Mutant check could not run."
+04_bench_slice,2026-12-22,dcu_slice,bench,,,,,,,,"12 runs pass. Lines 100%, branches 99.3%. Mutants 25 of 30 caught (83.3% against 85%), failing."
+04_bench_top_committed,2026-12-22,dcu_top,bench,,,,,,,,"12 runs pass on the committed RTL, stalls seed 2 included. results_per_kcycle 3968, peak_records_per_kcycle 32000. Coverage and mutants not run."
+05_check_slice,2026-12-22,dcu_slice,floorplan check,,,,,,48249.8,,"Placed DEF of the current RTL. 41 passed, 0 failed. Area is the die."
+05_check_top_first,2026-12-22,dcu_top,floorplan check,,,,,,269335.8,,"Placed DEF of the first top placement. 38 passed, 0 failed. Outline 2.25:1, channels 9.94 um. Area is the die."
+05_check_top_fixed,2026-12-22,dcu_top,floorplan check,,,,,,275725.8,,"Placed DEF of the second top placement. 38 passed, 0 failed. Outline 2.25:1, channels 9.94 um, chains of 1872. Area is the die."
+05_check_r90,2026-12-22,dcu_slice,floorplan check,,,,,,46916.6,,"Slice DEF with u_staging_a.g_bank[0].u_high at R90. 39 passed, 2 failed (orientation, keep-out). Area is the die."
