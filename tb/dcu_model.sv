@@ -30,7 +30,7 @@ package dcu_model_pkg;
   function automatic void report_error(string message);
     error_count++;
     if (error_count <= error_limit) begin
-      $display("ERROR at %0t ps: %s", $time, message);
+      $display("ERROR at %0t ps: %s", $realtime, message);
     end
   endfunction
 

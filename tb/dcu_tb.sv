@@ -190,6 +190,7 @@ module dcu_tb;
   longint cycle = 0;
 
   bit [7:0] stream_hold = 0;           // source paused by the test
+  int       stream_budget [8];         // beats a source may still offer, -1 for no limit
   int       stream_valid_pct [8];     // chance of offering a waiting beat in a cycle
   int       result_ready_pct = 100;
   bit       result_stall = 0;
@@ -337,7 +338,9 @@ module dcu_tb;
     // next stream beats
     for (int i = 0; i < 8; i++) begin
       if (!stream_valid[i] || taken[i]) begin
-        if (traffic.queue[i].size() > 0 && !stream_hold[i] && $urandom_range(99) < stream_valid_pct[i]) begin
+        if (traffic.queue[i].size() > 0 && !stream_hold[i] && stream_budget[i] != 0 &&
+            $urandom_range(99) < stream_valid_pct[i]) begin
+          if (stream_budget[i] > 0) stream_budget[i]--;
           stream_valid[i] <= 1;
           stream_data[i] <= traffic.queue[i][0].data;
           stream_count[i] <= traffic.queue[i][0].count;
@@ -1237,6 +1240,23 @@ module dcu_tb;
     check_status_idle();
   endtask
 
+  // Runs of 20 keys from base on both streams of slice 0, three beats each.
+  function automatic void push_drain_runs(int runs, bit [31:0] base);
+    for (int run = 0; run < runs; run++) begin
+      bit [31:0] keys [$];
+      for (int i = 0; i < 20; i++) keys.push_back(base + 32'(5 * run + i));
+      traffic.push_keys(0, keys, 0);
+      traffic.push_keys(1, keys, 0);
+    end
+  endfunction
+
+  task automatic expect_left(int left_a, int left_b, string what);
+    if (traffic.queue[0].size() != left_a || traffic.queue[1].size() != left_b) begin
+      report_error($sformatf("%s: slice 0 left %0d and %0d beats, expected %0d and %0d", what,
+                             traffic.queue[0].size(), traffic.queue[1].size(), left_a, left_b));
+    end
+  endtask
+
   task automatic test_drain();
     bit [31:0] keys [$];
     bit [31:0] status;
@@ -1246,12 +1266,7 @@ module dcu_tb;
     // slice 0: A two runs ahead of B, output stalled
     result_stall = 1;
     stream_hold[1] = 1;
-    for (int run = 0; run < 2; run++) begin
-      keys.delete();
-      for (int i = 0; i < 20; i++) keys.push_back(32'(100 * run + i));
-      traffic.push_keys(0, keys, 0);
-      traffic.push_keys(1, keys, 0);
-    end
+    push_drain_runs(2, 100);
     wait_queue(0, 0);
 
     // slice 1: a range write in mid-run is refused
@@ -1267,9 +1282,11 @@ module dcu_tb;
     stream_hold[3] = 0;
 
     // B of slice 0 sends part of its first run, then the slice is disabled
+    stream_budget[1] = 1;
     stream_hold[1] = 0;
     wait_queue(1, 5);
-    stream_hold[1] = 1;
+    stream_hold = 8'h03;
+    stream_budget[1] = -1;
     set_control(4'h2);
     reg_write_word(key_hi_addr(0), 32'h0000_1000);
     refused_expected[0] = 1;
@@ -1277,18 +1294,12 @@ module dcu_tb;
     if (status[0]) report_error("DRAINED[0] set while stream B of slice 0 was a run behind");
     expect_range(0, 0, 33'h0_4000_0000);
 
-    // B catches up, the slice stops at the boundary and takes nothing more
-    stream_hold[1] = 0;
-    wait_queue(1, 0);
-    keys.delete();
-    for (int i = 0; i < 20; i++) keys.push_back(32'(200 + i));
-    traffic.push_keys(0, keys, 0);
-    traffic.push_keys(1, keys, 0);
+    // B catches up while A offers its next run, which must wait
+    push_drain_runs(1, 200);
+    stream_hold = 8'h00;
+    wait_queue(1, 3);
     wait_clk(200);
-    if (traffic.queue[0].size() != 3 || traffic.queue[1].size() != 3) begin
-      report_error($sformatf("slice 0 took beats after it stopped: %0d and %0d of 3 left",
-                             traffic.queue[0].size(), traffic.queue[1].size()));
-    end
+    expect_left(3, 3, "A ahead");
 
     // DRAINED does not wait for the output link
     wait_drained(0, 20);
@@ -1300,62 +1311,54 @@ module dcu_tb;
 
     // resume with the new range
     set_control(4'h3);
-    wait_idle(10000, "drain");
+    wait_idle(10000, "A ahead");
     reg_read_word(ADDR_STATUS, status);
     if (status[0]) report_error("DRAINED[0] still set after ENABLE[0] returned");
     check_counters_exact();
     check_status_idle();
 
-    // disable while B is two runs ahead and A has not started
+    // B two runs ahead and A not started, then A catches up while B offers its next run
     stream_hold[0] = 1;
-    for (int run = 0; run < 2; run++) begin
-      keys.delete();
-      for (int i = 0; i < 9; i++) keys.push_back(32'(200 + 10 * run + i));
-      traffic.push_keys(0, keys, 0);
-      traffic.push_keys(1, keys, 0);
-    end
+    push_drain_runs(2, 220);
     wait_queue(1, 0);
-    stream_hold[1] = 1;
-    keys.delete();
-    for (int i = 0; i < 9; i++) keys.push_back(32'(250 + i));
-    traffic.push_keys(0, keys, 0);
-    traffic.push_keys(1, keys, 0);
+    stream_hold = 8'h03;
+    push_drain_runs(1, 240);
     set_control(4'h2);
-    stream_hold[0] = 0;
-    wait_queue(0, 2);
-    wait_clk(10);
-    stream_hold[1] = 0;
+    stream_hold = 8'h00;
+    wait_queue(0, 3);
     wait_clk(200);
-    if (traffic.queue[0].size() != 2 || traffic.queue[1].size() != 2) begin
-      report_error($sformatf("slice 0 took beats after it stopped: %0d and %0d of 2 left",
-                             traffic.queue[0].size(), traffic.queue[1].size()));
-    end
+    expect_left(3, 3, "B ahead");
     wait_drained(0, 20);
     set_control(4'h3);
-    wait_idle(10000, "second drain");
+    wait_idle(10000, "B ahead");
 
-    // disable with both streams inside the same run: the run completes, the next one waits
-    stream_hold[1:0] = 2'b11;
-    for (int run = 0; run < 2; run++) begin
-      keys.delete();
-      for (int i = 0; i < 20; i++) keys.push_back(32'(300 + 5 * run + i));
-      traffic.push_keys(0, keys, 0);
-      traffic.push_keys(1, keys, 0);
+    // Both inside the same run when disabled, with A ending it first, then B first, then both in
+    // one cycle. Last, both already at the boundary when disabled.
+    for (int first = 0; first < 4; first++) begin
+      int offered;
+      offered = (first == 3) ? 3 : 2;
+      stream_budget[0] = offered;
+      stream_budget[1] = offered;
+      push_drain_runs(2, 260 + 40 * first);
+      wait_queue(0, 6 - offered);
+      wait_queue(1, 6 - offered);
+      stream_hold = 8'h03;
+      stream_budget[0] = -1;
+      stream_budget[1] = -1;
+      set_control(4'h2);
+      if (first < 2) begin
+        stream_hold[first] = 0;
+        wait_queue(first, 3);
+        wait_clk(100);
+        expect_left(3 + first, 4 - first, "one stream ended its run after the disable");
+      end
+      stream_hold = 8'h00;
+      wait_clk(200);
+      expect_left(3, 3, "both streams ended their run after the disable");
+      wait_drained(0, 20);
+      set_control(4'h3);
+      wait_idle(10000, "open run at the disable");
     end
-    stream_hold[1:0] = 2'b00;
-    wait_queue(0, 4);
-    wait_queue(1, 4);
-    stream_hold[1:0] = 2'b11;
-    set_control(4'h2);
-    stream_hold[1:0] = 2'b00;
-    wait_clk(200);
-    if (traffic.queue[0].size() != 3 || traffic.queue[1].size() != 3) begin
-      report_error($sformatf("slice 0 did not stop after the open run: %0d and %0d of 3 left",
-                             traffic.queue[0].size(), traffic.queue[1].size()));
-    end
-    wait_drained(0, 20);
-    set_control(4'h3);
-    wait_idle(10000, "third drain");
     check_counters_exact();
     check_status_idle();
   endtask
@@ -1728,6 +1731,7 @@ module dcu_tb;
     traffic = new();
     for (int i = 0; i < 8; i++) begin
       stream_valid_pct[i] = 100;
+      stream_budget[i] = -1;
       quiet_cycles[i] = 0;
     end
     for (int s = 0; s < 4; s++) enabled_cycles[s] = 0;
