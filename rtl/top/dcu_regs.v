@@ -108,16 +108,25 @@ module dcu_regs (
   assign key_write = do_write & key_hit;
   assign key_allowed = ~enable_q[key_slice] & drained_q[key_slice];
 
+  // Each slice's fields are written through constant part-selects. A write
+  // at a variable base becomes a shift by a negative amount in a flattened
+  // netlist, and a simulator can misplace the data there.
+  integer slice;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       key_lo_q <= 128'd0;
       key_hi_q <= 132'd0;
-    end else if (key_write & key_allowed) begin
-      case (key_field)
-        2'd0: key_lo_q[32 * key_slice +: 32] <= access_wdata;
-        2'd1: key_hi_q[33 * key_slice +: 32] <= access_wdata;
-        default: key_hi_q[33 * key_slice + 32] <= access_wdata[0];
-      endcase
+    end else begin
+      for (slice = 0; slice < 4; slice = slice + 1) begin
+        if (key_write & key_allowed & (key_slice == slice[1:0])) begin
+          case (key_field)
+            2'd0: key_lo_q[32 * slice +: 32] <= access_wdata;
+            2'd1: key_hi_q[33 * slice +: 32] <= access_wdata;
+            default: key_hi_q[33 * slice + 32] <= access_wdata[0];
+          endcase
+        end
+      end
     end
   end
 
