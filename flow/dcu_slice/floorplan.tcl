@@ -19,7 +19,7 @@ set core_area [expr {($macro_area + $cell_area * $cell_growth) / $target_utiliza
 
 set linear [expr {$top_ratio * $top_extra_height - $top_extra_width}]
 set ratio_height [expr {(sqrt($linear * $linear + 16.0 * $top_ratio * $core_area) - $linear) / (2.0 * $top_ratio)}]
-set least_height [expr {4 * [lindex $staging_sram 1] + [lindex $result_sram 1] + $sram_gap_y}]
+set least_height [expr {4 * [lindex $staging_sram 1] + 3 * $staging_gap + [lindex $result_sram 1] + $sram_gap_y}]
 
 # Rows are 0.27 um and M4 tracks 0.048 um, so heights step by 2.16 um and
 # widths by 0.432 um to keep every macro edge on the row and track grid
@@ -77,7 +77,7 @@ set y $bottom
 foreach sram_a $staging_a sram_b $staging_b {
   place_macro -macro_name $sram_a -location [list $left $y] -orientation MY -exact
   place_macro -macro_name $sram_b -location [list [expr {$right - $staging_width}] $y] -orientation R0 -exact
-  set y [expr {$y + $staging_height}]
+  set y [expr {$y + $staging_height + $staging_gap}]
 }
 
 set result_width [lindex $result_sram 0]

@@ -22,6 +22,10 @@ set result_sram {16.72 84.0}
 set sram_gap_y 20.0
 set sram_gap_x 20.0
 
+# The lowest read pin of a staging SRAM is 0.048 um above its edge, so
+# stacked SRAMs abutting leave no M4 spacing there; one row step clears it
+set staging_gap 2.16
+
 # MACROS
 set staging_a_pattern {u_staging_a.*}
 set staging_b_pattern {u_staging_b.*}
