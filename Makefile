@@ -227,14 +227,23 @@ check-top: $(TOP_DIR)/place.odb
 # Negative slack at a stage fails unless signoff/pending lists it. Hold is
 # judged from the clock tree on, since placement times ideal clocks.
 .PHONY: slack-slice slack-top
-slack-slice: $(SLICE_DIR)/place.odb
+slack-slice: $(SLICE_DIR)/route.odb
 	scripts/check_stage.sh dcu_slice place $(SLICE_DIR)/place.log setup
+	scripts/check_stage.sh dcu_slice route $(SLICE_DIR)/route.log "setup hold drc"
 slack-top: $(TOP_DIR)/place.odb
 	scripts/check_stage.sh dcu_top place $(TOP_DIR)/place.log setup
 
 # CONTINUOUS INTEGRATION
 # Each step is one make target; the script prints a line per step and the total
-CI_STEPS := unit bench-top bench-slice slice slice-lec slice-early check-slice slack-slice top top-early check-top slack-top
+CI_STEPS := unit bench-top bench-slice slice slice-layout slice-lec slice-early check-slice slack-slice top top-early check-top slack-top
 .PHONY: test
 test:
 	scripts/run_tests.sh $(CI_STEPS)
+
+# DOCUMENT PICTURES
+# Small copies of the placement pictures for the README; they are committed
+.PHONY: doc-images
+doc-images: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png
+	@mkdir -p doc/images
+	convert $(TOP_DIR)/place.png -resize 900x -colors 64 doc/images/dcu_top_place.png
+	convert $(SLICE_DIR)/place.png -resize x600 -colors 64 doc/images/dcu_slice_place.png

@@ -11,19 +11,27 @@ if [ ! -f "$log" ]; then
   exit 1
 fi
 
+# setup and hold must not be negative, and the router must leave no marker
 kinds=${4:-setup hold}
 for kind in $kinds; do
-  value=$(sed -n "s/^flow: $stage ${kind}_wns_ps \(-\?[0-9.]*\)$/\1/p" "$log" | tail -1)
+  if [ "$kind" = drc ]; then
+    figure=router_markers
+  else
+    figure=${kind}_wns_ps
+  fi
+  value=$(sed -n "s/^flow: $stage $figure \(-\?[0-9.]*\)$/\1/p" "$log" | tail -1)
   key="${level}_${stage}_${kind}"
   if [ -z "$value" ]; then
-    echo "FAIL $key: the log gives no ${kind}_wns_ps"
+    echo "FAIL $key: the log gives no $figure"
     status=1
-  elif awk -v v="$value" 'BEGIN { exit !(v >= 0) }'; then
+  elif [ "$kind" = drc ] && [ "$value" = 0 ]; then
+    echo "PASS $key: no router marker"
+  elif [ "$kind" != drc ] && awk -v v="$value" 'BEGIN { exit !(v >= 0) }'; then
     echo "PASS $key: worst slack $value ps"
   elif [ -f "$pending" ] && grep -q "^$key[[:space:]]" "$pending"; then
-    echo "OPEN $key: worst slack $value ps, listed in $pending"
+    echo "OPEN $key: $figure $value, listed in $pending"
   else
-    echo "FAIL $key: worst slack $value ps, not listed in $pending"
+    echo "FAIL $key: $figure $value, not listed in $pending"
     status=1
   fi
 done
