@@ -76,3 +76,14 @@ reason = "The layout flow swaps in the scan flops and stitches the chains with t
 synth = "build/synth/dcu_slice/netlist.v"
 def = "build/dcu_slice/final.def"
 gds = "build/dcu_slice/final.gds"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "A DLLx1 lockup latch ends each scan chain, so a chain can be read across the partition boundary on the next clock's edge."
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "The slice's reset comes from the top's synchronizer, which holds the test_mode bypass; the slice keeps the port for the mode's case analysis."

@@ -149,3 +149,9 @@ sources.VSS = [
 synth = "build/dcu_top/synth/netlist.v"
 def = "build/dcu_top/final.def"
 gds = "build/dcu_top/final.gds"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches sit where a chain passes from clk to reg_clk and at the end of each chain."

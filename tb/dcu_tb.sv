@@ -248,6 +248,7 @@ module dcu_tb;
 
   always @(posedge clk) begin
     bit       window;
+    bit       pin_reset;
     bit [7:0] taken;
 
     cycle++;
@@ -256,6 +257,10 @@ module dcu_tb;
     window = test_mode ? !core_sync1 : !core_sync2;
     core_sync2 = core_sync1;
     core_sync1 = rst_n;
+
+    // In scan mode the pin reaches the reset nets directly, so the outputs may fall before this edge.
+    pin_reset = test_mode && !rst_n;
+
     if (window && !core_window) begin
       reset_core_state();
       stream_valid <= 0;
@@ -280,12 +285,12 @@ module dcu_tb;
 
       // An enabled slice with nothing left in flight has empty staging, so ready must be high.
       for (int i = 0; i < 8; i++) begin
-        if (!window && enabled_cycles[i/2] >= 64 && quiet_cycles[i] >= 64 &&
+        if (!window && !pin_reset && enabled_cycles[i/2] >= 64 && quiet_cycles[i] >= 64 &&
             slice_model[i/2].idle() && stream_ready[i] !== 1'b1) begin
           report_error($sformatf("stream %0d ready is low on an enabled slice with empty staging", i));
         end
       end
-      if (held_valid && !window) begin
+      if (held_valid && !window && !pin_reset) begin
         if (result_valid !== 1'b1 || result_data !== held_data || result_keep !== held_keep ||
             result_slice !== held_slice || result_last !== held_last) begin
           report_error("output beat changed or withdrawn before it was taken");
@@ -898,6 +903,28 @@ module dcu_tb;
     end
 
     wait_idle(40000, "workload");
+
+    // one stream of each slice carries every record and must keep the merge busy on its own
+    if (group_size == 16) begin
+      for (int s = 0; s < 4; s++) traffic.push_one_sided_runs(s, slice_model[s].key_lo + 32'd16, 36, 64, 16, s % 2);
+      wait_clk(600);
+      window_cycles = 0;
+      window_records = 0;
+      measuring = 1;
+      wait_clk(1500);
+      measuring = 0;
+      for (int s = 0; s < 4; s++) begin
+        if (traffic.queue[2 * s + s % 2].size() == 0) begin
+          report_error($sformatf("stream %0d ran dry inside the one-sided window", 2 * s + s % 2));
+        end
+      end
+      records_rate = 1000.0 * window_records / window_cycles;
+      $display("one-sided streams: %0.1f records per 1,000 cycles", records_rate);
+      if (records_rate < 30400.0) begin
+        report_error($sformatf("%0.1f records per 1,000 cycles from one-sided streams, below 95%% of 4 slices x 8 lanes", records_rate));
+      end
+      wait_idle(40000, "one-sided workload");
+    end
     $display("FIGURE cycles %0d", cycle);
     check_counters_exact();
     check_status_idle();
@@ -989,6 +1016,26 @@ module dcu_tb;
       wait_idle(20000, "lagging streams");
       set_valid_pct(100);
     end
+
+    // successive keys differ in one bit, in groups that cross partly filled beats
+    set_valid_pct(35);
+    for (int s = 0; s < 4; s++) begin
+      for (int order = 0; order < 2; order++) begin
+        bit [31:0] keys_a [$];
+        bit [31:0] keys_b [$];
+        bit [31:0] key;
+        key = slice_model[s].key_lo;
+        for (int step = 0; step < 30; step++) begin
+          key[order ? 29 - step : step] = 1'b1;
+          repeat ($urandom_range(6, 1)) keys_a.push_back(key);
+          repeat ($urandom_range(6, 0)) keys_b.push_back(key);
+        end
+        traffic.push_keys(2 * s, keys_a, 0);
+        traffic.push_keys(2 * s + 1, keys_b, 0);
+      end
+    end
+    wait_idle(20000, "single-bit key steps");
+    set_valid_pct(100);
 
     // random short runs on every slice with stalls
     set_valid_pct(70);
@@ -1144,6 +1191,10 @@ module dcu_tb;
     check_status_idle();
     clear_sticky(32'h0000_0ff0);
     check_status_idle();
+    clear_sticky(32'h0000_f000);
+    check_status_idle();
+    clear_sticky(32'h000f_0000);
+    check_status_idle();
 
     // random disorder on every slice
     set_valid_pct(80);
@@ -1240,20 +1291,24 @@ module dcu_tb;
     check_status_idle();
   endtask
 
-  // Runs of 20 keys from base on both streams of slice 0, three beats each.
-  function automatic void push_drain_runs(int runs, bit [31:0] base);
+  // Runs of 20 keys from base on both streams of a slice, three beats each.
+  function automatic void push_drain_runs(int slice, int runs, bit [31:0] base);
     for (int run = 0; run < runs; run++) begin
       bit [31:0] keys [$];
       for (int i = 0; i < 20; i++) keys.push_back(base + 32'(5 * run + i));
-      traffic.push_keys(0, keys, 0);
-      traffic.push_keys(1, keys, 0);
+      traffic.push_keys(2 * slice, keys, 0);
+      traffic.push_keys(2 * slice + 1, keys, 0);
     end
   endfunction
 
-  task automatic expect_left(int left_a, int left_b, string what);
-    if (traffic.queue[0].size() != left_a || traffic.queue[1].size() != left_b) begin
-      report_error($sformatf("%s: slice 0 left %0d and %0d beats, expected %0d and %0d", what,
-                             traffic.queue[0].size(), traffic.queue[1].size(), left_a, left_b));
+  task automatic expect_left(int slice, int left_a, int left_b, string what);
+    int size_a;
+    int size_b;
+    size_a = traffic.queue[2 * slice].size();
+    size_b = traffic.queue[2 * slice + 1].size();
+    if (size_a != left_a || size_b != left_b) begin
+      report_error($sformatf("%s: slice %0d left %0d and %0d beats, expected %0d and %0d", what,
+                             slice, size_a, size_b, left_a, left_b));
     end
   endtask
 
@@ -1266,7 +1321,7 @@ module dcu_tb;
     // slice 0: A two runs ahead of B, output stalled
     result_stall = 1;
     stream_hold[1] = 1;
-    push_drain_runs(2, 100);
+    push_drain_runs(0, 2, 100);
     wait_queue(0, 0);
 
     // slice 1: a range write in mid-run is refused
@@ -1295,11 +1350,11 @@ module dcu_tb;
     expect_range(0, 0, 33'h0_4000_0000);
 
     // B catches up while A offers its next run, which must wait
-    push_drain_runs(1, 200);
+    push_drain_runs(0, 1, 200);
     stream_hold = 8'h00;
     wait_queue(1, 3);
     wait_clk(200);
-    expect_left(3, 3, "A ahead");
+    expect_left(0, 3, 3, "A ahead");
 
     // DRAINED does not wait for the output link
     wait_drained(0, 20);
@@ -1319,45 +1374,54 @@ module dcu_tb;
 
     // B two runs ahead and A not started, then A catches up while B offers its next run
     stream_hold[0] = 1;
-    push_drain_runs(2, 220);
+    push_drain_runs(0, 2, 220);
     wait_queue(1, 0);
     stream_hold = 8'h03;
-    push_drain_runs(1, 240);
+    push_drain_runs(0, 1, 240);
     set_control(4'h2);
     stream_hold = 8'h00;
     wait_queue(0, 3);
     wait_clk(200);
-    expect_left(3, 3, "B ahead");
+    expect_left(0, 3, 3, "B ahead");
     wait_drained(0, 20);
     set_control(4'h3);
     wait_idle(10000, "B ahead");
 
     // Both inside the same run when disabled, with A ending it first, then B first, then both in
-    // one cycle. Last, both already at the boundary when disabled.
-    for (int first = 0; first < 4; first++) begin
-      int offered;
-      offered = (first == 3) ? 3 : 2;
-      stream_budget[0] = offered;
-      stream_budget[1] = offered;
-      push_drain_runs(2, 260 + 40 * first);
-      wait_queue(0, 6 - offered);
-      wait_queue(1, 6 - offered);
-      stream_hold = 8'h03;
-      stream_budget[0] = -1;
-      stream_budget[1] = -1;
-      set_control(4'h2);
-      if (first < 2) begin
-        stream_hold[first] = 0;
-        wait_queue(first, 3);
-        wait_clk(100);
-        expect_left(3 + first, 4 - first, "one stream ended its run after the disable");
+    // one cycle. Last, both already at the boundary when disabled. Every slice in turn.
+    set_control(4'hf);
+    for (int s = 0; s < 4; s++) begin
+      bit [31:0] base;
+      int        stream_a;
+      int        stream_b;
+      stream_a = 2 * s;
+      stream_b = 2 * s + 1;
+      base = (s == 0) ? 32'd260 : slice_model[s].key_lo + 32'h100;
+      for (int first = 0; first < 4; first++) begin
+        int offered;
+        offered = (first == 3) ? 3 : 2;
+        stream_budget[stream_a] = offered;
+        stream_budget[stream_b] = offered;
+        push_drain_runs(s, 2, base + 32'(40 * first));
+        wait_queue(stream_a, 6 - offered);
+        wait_queue(stream_b, 6 - offered);
+        stream_hold = 8'h03 << stream_a;
+        stream_budget[stream_a] = -1;
+        stream_budget[stream_b] = -1;
+        set_control(4'hf & ~(4'h1 << s));
+        if (first < 2) begin
+          stream_hold[stream_a + first] = 0;
+          wait_queue(stream_a + first, 3);
+          wait_clk(100);
+          expect_left(s, 3 + first, 4 - first, "one stream ended its run after the disable");
+        end
+        stream_hold = 8'h00;
+        wait_clk(200);
+        expect_left(s, 3, 3, "both streams ended their run after the disable");
+        wait_drained(s, 20);
+        set_control(4'hf);
+        wait_idle(10000, "open run at the disable");
       end
-      stream_hold = 8'h00;
-      wait_clk(200);
-      expect_left(3, 3, "both streams ended their run after the disable");
-      wait_drained(0, 20);
-      set_control(4'h3);
-      wait_idle(10000, "open run at the disable");
     end
     check_counters_exact();
     check_status_idle();
@@ -1377,31 +1441,43 @@ module dcu_tb;
     set_control(4'hf);
   endtask
 
-  // ready is high at the first edge after rst_n falls and low after the second, or after the first in scan mode.
+  // Every stream ready and result_valid, with a beat waiting, stay high at the first edge after
+  // rst_n falls and are low after the second, or after the first in scan mode.
   task automatic check_core_reset_edges(bit scan);
-    stream_hold = 8'hff;
+    stream_hold = 8'hfc;
+    result_stall = 1;
     set_range(0, 0, 100);
-    set_control(4'h1);
-    wait_clk(30);
-    if (stream_ready[0] !== 1'b1) report_error("stream0_a_ready is low on an enabled, empty slice");
+    set_control(4'hf);
+    traffic.push_empty_run(0, 0);
+    traffic.push_empty_run(1, 0);
+    wait_clk(60);
+    if (stream_ready !== 8'hff) report_error($sformatf("stream ready %b on enabled, empty slices", stream_ready));
+    if (result_valid !== 1'b1) report_error("no output beat waiting before the reset edge check");
     @(posedge clk);
     #(clk_period_ns * 0.4);
     rst_n = 0;
     @(posedge clk);
     #(clk_period_ns * 0.1);
     if (scan) begin
-      if (stream_ready[0] !== 1'b0) report_error("in scan mode stream0_a_ready is still high one edge after rst_n fell");
+      if (stream_ready !== 8'h00 || result_valid !== 1'b0) begin
+        report_error($sformatf("in scan mode stream ready %b result_valid %b one edge after rst_n fell", stream_ready, result_valid));
+      end
     end else begin
-      if (stream_ready[0] !== 1'b1) report_error("stream0_a_ready fell one edge after rst_n fell, before the synchronizer");
+      if (stream_ready !== 8'hff || result_valid !== 1'b1) begin
+        report_error($sformatf("stream ready %b result_valid %b one edge after rst_n fell, before the synchronizer", stream_ready, result_valid));
+      end
     end
     @(posedge clk);
     #(clk_period_ns * 0.1);
-    if (stream_ready[0] !== 1'b0) report_error("stream0_a_ready still high two edges after rst_n fell");
+    if (stream_ready !== 8'h00 || result_valid !== 1'b0) begin
+      report_error($sformatf("stream ready %b result_valid %b two edges after rst_n fell", stream_ready, result_valid));
+    end
     wait_clk(10);
     #(clk_period_ns * 0.4);
     rst_n = 1;
     wait (!core_window);
     stream_hold = 0;
+    result_stall = 0;
     wait_clk(2);
   endtask
 

@@ -159,6 +159,20 @@ package dcu_traffic_pkg;
       end
     endfunction
 
+    // Every record on one stream, the other stream's runs empty.
+    function void push_one_sided_runs(int slice, bit [31:0] base, int runs, int beats_per_run, int group_size, int side);
+      for (int run = 0; run < runs; run++) begin
+        bit [63:0] records [$];
+        for (int key_index = 0; key_index < beats_per_run * 8 / group_size; key_index++) begin
+          bit [31:0] key;
+          key = base + 32'(3 * key_index + run % 3);
+          repeat (group_size) records.push_back(make_record(key));
+        end
+        push_run(2 * slice + side, records, 0);
+        push_empty_run(2 * slice + 1 - side, 0);
+      end
+    endfunction
+
   endclass
 
 endpackage
