@@ -230,12 +230,13 @@ check-top: $(TOP_DIR)/place.odb
 slack-slice: $(SLICE_DIR)/route.odb
 	scripts/check_stage.sh dcu_slice place $(SLICE_DIR)/place.log setup
 	scripts/check_stage.sh dcu_slice route $(SLICE_DIR)/route.log "setup hold drc"
-slack-top: $(TOP_DIR)/place.odb
+slack-top: $(TOP_DIR)/route.odb
 	scripts/check_stage.sh dcu_top place $(TOP_DIR)/place.log setup
+	scripts/check_stage.sh dcu_top route $(TOP_DIR)/route.log "setup hold drc"
 
 # CONTINUOUS INTEGRATION
 # Each step is one make target; the script prints a line per step and the total
-CI_STEPS := unit bench-top bench-slice slice slice-layout slice-lec slice-early check-slice slack-slice top top-early check-top slack-top
+CI_STEPS := unit bench-top bench-slice slice slice-layout slice-lec slice-early check-slice slack-slice top top-layout top-early check-top slack-top
 .PHONY: test
 test:
 	scripts/run_tests.sh $(CI_STEPS)

@@ -13,9 +13,9 @@ model = ["rtl/models/fakeram_256x128.v"]
 # The slices are hardened once and placed four times
 [[macro]]
 name = "dcu_slice"
-lef = "build/dcu_slice/abstract/dcu_slice.lef"
+lef = "build/dcu_slice/abstract_final/dcu_slice.lef"
 gds = "build/dcu_slice/final.gds"
-lib = { slow = "build/dcu_slice/abstract/dcu_slice_ss.lib", typical = "build/dcu_slice/abstract/dcu_slice_tt.lib", fast = "build/dcu_slice/abstract/dcu_slice_ff.lib" }
+lib = { slow = "build/dcu_slice/abstract_final/dcu_slice_ss.lib", typical = "build/dcu_slice/abstract_final/dcu_slice_tt.lib", fast = "build/dcu_slice/abstract_final/dcu_slice_ff.lib" }
 
 # MODES
 [[mode]]

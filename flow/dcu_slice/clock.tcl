@@ -1,6 +1,6 @@
 source flow/lib/setup.tcl
 source flow/dcu_slice/settings.tcl
-source flow/dcu_slice/figures.tcl
+source flow/lib/figures.tcl
 
 read_db $out_dir/place.odb
 read_sdc $::env(FLOW_SDC)

@@ -10,7 +10,7 @@ slice-gds: $(SLICE_DIR)/final.gds
 slice-abstract-final: $(SLICE_DIR)/abstract_final/dcu_slice.lef
 slice-final-picture: $(SLICE_DIR)/final.png
 
-SLICE_STAGE_FLOW := $(SLICE_FLOW) flow/dcu_slice/settings.tcl flow/dcu_slice/figures.tcl
+SLICE_STAGE_FLOW := $(SLICE_FLOW) flow/dcu_slice/settings.tcl flow/lib/figures.tcl
 
 # CLOCK TREE
 $(SLICE_DIR)/clock.sha: $(SLICE_DIR)/place.odb FORCE

@@ -82,3 +82,85 @@ top-early-synth: $(TOP_SYNTH)/netlist.v
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# CLOCK TREE AND ROUTING
+.PHONY: top-layout top-cts top-groute top-route top-final top-gds
+
+top-layout: top-gds
+top-cts: $(TOP_DIR)/clock.odb
+top-groute: $(TOP_DIR)/groute.odb
+top-route: $(TOP_DIR)/route.odb
+top-final: $(TOP_DIR)/final.odb
+top-gds: $(TOP_DIR)/final.gds
+
+# From the tree on, the slices are timed with their routed views, whose clock
+# pin carries the slice's own insertion delay. The placed stages keep the
+# placed views, which have none and match the ideal clocks. Both abstracts
+# must have the same outline and pins, since the database keeps the first.
+SLICE_FINAL := $(SLICE_DIR)/abstract_final
+SLICE_FINAL_VIEWS := $(SLICE_FINAL)/dcu_slice.lef $(SLICE_FINAL)/dcu_slice_ss.lib $(SLICE_FINAL)/dcu_slice_ff.lib \
+  $(SLICE_FINAL)/dcu_slice_tt.lib
+TOP_STAGE_FLOW := $(TOP_FLOW) flow/lib/figures.tcl flow/dcu_top/figures.tcl
+
+top_routed_env = FLOW_DESIGN=dcu_top FLOW_OUT=$(TOP_DIR) FLOW_SDC=$(TOP_SDC) \
+  FLOW_NETLIST=$(TOP_SYNTH)/netlist.v FLOW_SCAN_CHAINS=$(TOP_DIR)/scan_chains.txt \
+  FLOW_LEF='$(FLOW_LEF) $(SLICE_LEF)' \
+  FLOW_LIBERTY_SS='$(FLOW_LIBERTY_SS) $(SLICE_FINAL)/dcu_slice_ss.lib' \
+  FLOW_LIBERTY_FF='$(FLOW_LIBERTY_FF) $(SLICE_FINAL)/dcu_slice_ff.lib' \
+  FLOW_LIBERTY_TT='$(FLOW_LIBERTY_TT) $(SLICE_FINAL)/dcu_slice_tt.lib'
+
+$(TOP_DIR)/clock.sha: $(TOP_DIR)/place.odb FORCE | $(SLICE_FINAL_VIEWS)
+	$(call stamp_inputs,$< $(TOP_CONSTRAINTS) $(SLICE_FINAL_VIEWS) flow/dcu_top/clock.tcl $(TOP_STAGE_FLOW),$(PNR_VERSION))
+
+$(TOP_DIR)/clock.odb: $(TOP_DIR)/clock.sha | $(ALL_LIBERTY)
+	@cmp -s $(SLICE_LEF) $(SLICE_FINAL)/dcu_slice.lef \
+	  || { echo "the slice's placed and routed abstracts differ: remake slice-abstract"; exit 1; }
+	$(top_routed_env) $(call run_layout,flow/dcu_top/clock.tcl,$(TOP_DIR)/clock.log)
+
+# Global routing is a stage of its own, so congestion over the strip and
+# timing can be judged before the detailed route
+$(TOP_DIR)/groute.sha: $(TOP_DIR)/clock.odb FORCE
+	$(call stamp_inputs,$< $(TOP_CONSTRAINTS) flow/dcu_top/groute.tcl $(TOP_STAGE_FLOW),$(PNR_VERSION))
+
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/groute.sha | $(ALL_LIBERTY)
+	$(top_routed_env) $(call run_layout,flow/dcu_top/groute.tcl,$(TOP_DIR)/groute.log)
+
+$(TOP_DIR)/route.sha: $(TOP_DIR)/groute.odb FORCE
+	$(call stamp_inputs,$< $(TOP_CONSTRAINTS) flow/dcu_top/route.tcl $(TOP_STAGE_FLOW),$(PNR_VERSION))
+
+$(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha | $(ALL_LIBERTY)
+	$(top_routed_env) $(call run_layout,flow/dcu_top/route.tcl,$(TOP_DIR)/route.log)
+
+# FILL AND FINAL VIEWS
+$(TOP_DIR)/final.sha: $(TOP_DIR)/route.odb FORCE
+	$(call stamp_inputs,$< $(TOP_CONSTRAINTS) flow/dcu_top/finish.tcl $(TOP_STAGE_FLOW),$(PNR_VERSION))
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/final.sha | $(ALL_LIBERTY)
+	$(top_routed_env) $(call run_layout,flow/dcu_top/finish.tcl,$(TOP_DIR)/final.log)
+
+# GDS
+# The slice's own GDS gives the layout of the dcu_slice cell, and the kit's
+# that of the standard cells. The SRAMs stay empty cells, as black boxes.
+# The slice's copies of the kit's cells are emptied first, so that no cell
+# gets its shapes twice in the merge.
+$(TOP_DIR)/slice_gds.sha: FORCE | $(SLICE_DIR)/final.gds
+	$(call stamp_inputs,$(SLICE_DIR)/final.gds flow/dcu_top/slice_gds.py $(SLICE_CELL_GDS),)
+
+$(TOP_DIR)/slice.gds: $(TOP_DIR)/slice_gds.sha
+	BLOCK_GDS=$(SLICE_DIR)/final.gds BLOCK_TOP=dcu_slice BLOCK_OUT=$@ BLOCK_CELLS='$(SLICE_CELL_GDS)' \
+	  klayout -zz -r flow/dcu_top/slice_gds.py > $(TOP_DIR)/slice_gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/slice_gds.log; exit 1; }
+
+TOP_CELL_GDS := $(SLICE_CELL_GDS) $(TOP_DIR)/slice.gds
+
+# The LEF paths are absolute, because KLayout reads them from the DEF's folder
+$(TOP_DIR)/gds.sha: $(TOP_DIR)/final.odb FORCE | $(TOP_DIR)/slice.gds
+	$(call stamp_inputs,$(TOP_DIR)/final.def flow/dcu_slice/stream.py $(TOP_CELL_GDS) $(FLOW_LEF) $(SLICE_LEF) \
+	  $(PLATFORM_DIR)/KLayout/asap7.lyt,)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sha
+	STREAM_DEF=$(TOP_DIR)/final.def STREAM_TOP=dcu_top STREAM_GDS=$@ \
+	  STREAM_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt STREAM_LEF='$(abspath $(FLOW_LEF) $(SLICE_LEF))' \
+	  STREAM_CELLS='$(TOP_CELL_GDS)' STREAM_EMPTY='fakeram.*' \
+	  klayout -zz -r flow/dcu_slice/stream.py > $(TOP_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/gds.log; exit 1; }

@@ -29,7 +29,7 @@ set macro_halo {2.16 1.08}           ;# rows kept off each SRAM, x and y
 set tap_distance 25.0
 
 # PINS
-set north_layers {M3 M5}
+set north_layers {M3}
 set east_layers {M4 M6}
 
 # POWER
