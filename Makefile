@@ -76,7 +76,7 @@ endef
   slice-lec slice-early clean-slice
 FORCE:
 
-all: slice
+all: slice slice-layout
 
 # LIBERTY
 # Unpacked copies of the kit's views, made at run time
@@ -181,7 +181,7 @@ clean-slice:
 # TOP
 -include flow/dcu_top/rules.mk
 ifneq ($(wildcard flow/dcu_top/rules.mk),)
-all: top
+all: top top-layout
 endif
 
 # UNIT TESTS

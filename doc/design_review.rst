@@ -8,10 +8,10 @@ Testbench runs are named by their ``+test=`` plusarg.
 The runs that exist are ``workload``, ``peak``, ``runs``, ``ranges``, ``order``, ``stalls`` (seeds 1 and 2), ``drain``, ``reset_core``, ``reset_reg``, ``reset_tap`` and ``tap_bist``.
 All of them pass, and each checks every output beat against the model and asserts that no handshake completes while its domain is in reset.
 Line and branch coverage pass at both levels.
-Mutant testing does not pass yet (see the bench record), so the testbench's power to catch faults is not yet shown to the required level.
+Mutant testing passes at the slice (26 of 30, 16 of 20 in control logic) and misses by one at the top (25 of 30, 17 of 20), as the bench record says.
 
 Flow runs are named by their stage: the trial synthesis, the slice placement, the top placement with its trial global route, and the floorplan check.
-The runs recorded so far stop at placement and a trial global route, so timing rows rest on placed timing at SS with ideal clocks.
+Both levels have since been routed (the slice and top layout records), and the slice has had a whole sign-off run.
 
 First review
 ------------
@@ -69,7 +69,7 @@ First review
      - Two rows of four rotated 256x128 SRAMs over slices 2 and 3 leave about 995 usable tracks in a 46 um strip for about 1,050 signals.
      - medium
      - Superseded by R2-2. The output buffer has a column at the east end, and the strip is 45.36 um deep.
-     - top placement, trial global route (no overflow)
+     - top placement and top layout: global route with no overflow, 6 strip edges one track over the derated capacity, 23% use of M4 and M6
    * - DR-10
      - Rotated 256x128 SRAMs are 84 um wide, so two side by side exceed the slice, and unrotated ones side by side face each other's bodies.
      - medium
@@ -78,18 +78,18 @@ First review
    * - DR-11
      - The first outline of 690 x 330 um is 2.09:1, not about 2.2:1.
      - medium
-     - The outline is derived for 2.2:1 (redone after R2-2). The top floorplan gives 788.0 x 349.9 um, 2.25:1.
+     - The outline is derived for 2.2:1 (redone after R2-2). The top floorplan gives 782.8 x 352.1 um, 2.22:1.
      - floorplan check (outline)
    * - DR-12
      - If the number of records taken from A depends on all eight compares and drives a shift across 512 bits, the loop needs about 620 ps of logic against about 580 ps available at SS.
      - medium
      - Per-lane queues dealt round-robin with fixed lane pairing, so each lane's loop is one compare, one select and a local dequeue, followed by a pipelined bitonic half-merger.
-     - merge unit test, slice placement (setup met at SS, +18.3 ps on the trial netlist and +28.7 ps on the current RTL)
+     - merge unit test, slice placement and layout (setup met at SS after routing, +15.6 ps)
    * - DR-13
      - A combinational ``ready`` from stop 3 back to stop 0 runs about 510 um (about 340 ps at SS), and a registered one without a skid buffer moves a beat every other cycle, about 2,000 results per 1,000 cycles against 3,800.
      - medium
      - A two-entry skid buffer at each stop.
-     - ``workload`` (3,968 results per 1,000 cycles), top placement
+     - ``workload`` (3,968 results per 1,000 cycles), top layout (the chain's paths meet after routing; the only routed misses start at ``result_ready``)
    * - DR-14
      - An increment between the two 32-bit reads of a 48-bit counter returns a torn value.
      - low

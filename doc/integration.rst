@@ -2,7 +2,7 @@ DCU integration notes
 =====================
 
 The DCU is delivered as one hard block, ``dcu_top``, which contains four placed copies of the ``dcu_slice`` partition and 56 SRAMs.
-Its outline in the top floorplan is 788.0 x 349.9 um (2.25:1).
+Its outline in the top floorplan is 782.8 x 352.1 um (2.22:1).
 The outline follows the slice's size, so the final figure comes with the first routed database.
 The stream links enter the south edge under their slices, the output link leaves the east edge, and the other pins are on the north edge.
 The block uses the metal layers up to M9, with M8 and M9 for power only, so chip-level signals must not cross it.
@@ -52,7 +52,7 @@ The static IR-drop figures assume one supply connection per bump site on the fol
 
    * - Rail
      - Sites
-     - Count at 788.0 x 349.9 um
+     - Count at 782.8 x 352.1 um
    * - VDD
      - (25 + 50 i, 25 + 50 j)
      - 16 x 7 = 112

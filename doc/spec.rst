@@ -545,7 +545,7 @@ Its die width is 4 slice pitches (slice width plus one 9.936 um channel, on the 
      - 46,196 um2 (H_s = 294.9 um from the ratio, above the least height)
      - slice floorplan
    * - Slice core and die
-     - 156.4 x 295.9 um, die 160.7 x 300.2 um
+     - 155.1 x 298.1 um, die 159.4 x 302.4 um
      - slice floorplan
    * - Slice utilization after placement
      - 66.0%
@@ -557,11 +557,11 @@ Its die width is 4 slice pitches (slice width plus one 9.936 um channel, on the 
      - 45.36 um
      - top floorplan
    * - Die
-     - 788.0 x 349.9 um, 2.25:1, 0.276 mm2
+     - 782.8 x 352.1 um, 2.22:1, 0.276 mm2
      - top floorplan
 
 The slice equation assumed 132 um of extra width (three channels, a 10 um gap and a 92 um column) and 50 um of extra height.
-The column came out at 105.4 um, and the channel before it is one of the four pitches, so the top reached 2.25:1 against the 2.21:1 that the slice floorplan reports.
+The column came out at 105.4 um, and the channel before it is one of the four pitches, so the top reached 2.22:1 against the 2.18:1 that the slice floorplan reports.
 The floorplan check accepts 2.2:1 within 0.1.
 
 On the trial synthesis (9,633 um2 of cells) the least height governed, and the slice was 158.5 x 295.9 um in a die of 779.3 x 345.6 um.
@@ -669,11 +669,11 @@ Estimates and measured figures
      - top synthesis
    * - Slice outline
      - 151.3 x 292.8 um
-     - 160.7 x 300.2 um
+     - 159.4 x 302.4 um (staging SRAMs 2.16 um apart)
      - slice floorplan
    * - Strip depth and die
      - 40 um, 743.1 x 337.8 um
-     - 45.36 um, 788.0 x 349.9 um, no global-route overflow
+     - 45.36 um, 782.8 x 352.1 um, no global-route overflow
      - top floorplan and trial global route
    * - Slice setup and hold slack, ideal clocks
      - not estimated

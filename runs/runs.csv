@@ -21,3 +21,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 05_check_top_first,2026-12-22,dcu_top,floorplan check,,,,,,269335.8,,"Placed DEF of the first top placement. 38 passed, 0 failed. Outline 2.25:1, channels 9.94 um. Area is the die."
 05_check_top_fixed,2026-12-22,dcu_top,floorplan check,,,,,,275725.8,,"Placed DEF of the second top placement. 38 passed, 0 failed. Outline 2.25:1, channels 9.94 um, chains of 1872. Area is the die."
 05_check_r90,2026-12-22,dcu_slice,floorplan check,,,,,,46916.6,,"Slice DEF with u_staging_a.g_bank[0].u_high at R90. 39 passed, 2 failed (orientation, keep-out). Area is the die."
+06_slice_route_first,2026-12-22,dcu_slice,route,15.3,0.0,11.0,0,12,48249.8,79515,"Stacked staging SRAMs: 12 M4 markers at the upper SRAM's lowest pin. Utilization 67.7%. Area is the die."
+06_slice_route,2026-12-22,dcu_slice,route,15.6,0.0,12.8,0,0,48205.0,80678,"Staging SRAMs 2.16 um apart. Clock latency 272 to 354 ps at SS. Utilization 68.0%, SLVT 1.9%. Area is the die."
+07_top_route,2026-12-22,dcu_top,route,-29.5,-58.4,11.1,0,0,275600.0,62963,"Routed slice views from the clock tree on. Misses start at result_ready into the output queue's clock-gate enable. North pins on M3 alone. Area is the die, 782.8 x 352.1 um."
+08_slice_signoff,2026-12-22,dcu_slice,sign-off,11.5,,12.7,,0,48205.0,80678,"Whole run: 26 passed; structure failed (lockup latches, test_mode, since allowed and passing) and record could not run. IR 0.43%, power 125.5 mW."
