@@ -40,13 +40,16 @@ All runs pass in both configurations.
      - 96.2% (458 of 476), 99.3% (292 of 294)
    * - Mutants caught, slice
      - 85%
-     - 83.3% (25 of 30), failing
+     - 83.3% (25 of 30) first, 86.7% (26 of 30) after the sharper tests
    * - Control mutants caught, slice
      - 70%
-     - 75% (15 of 20)
+     - 75% (15 of 20) first, 80% (16 of 20) after
    * - Mutants caught, top
      - 85%
-     - not run
+     - could not run first, 80% (24 of 30) once it ran, 83.3% (25 of 30) after, still failing
+   * - Control mutants caught, top
+     - 70%
+     - 85% (17 of 20) after
 
 The bench found two faults in the top, both fixed in the RTL.
 
@@ -82,7 +85,7 @@ The bench found two faults in the top, both fixed in the RTL.
 The early ``reset_tap`` and ``tap_bist`` runs also reported ``tdo`` low in Shift-DR, an IDCODE read of 0 and a TAP reset during BIST that did not report aborted.
 They pass in the later runs, and what changed for them was not recorded.
 
-The mutants leave five survivors at the slice.
+The first draw left five survivors at the slice.
 
 * ``dcu_slice_boundary.v:101``, bit 13 of the previous beat's last key stuck at 0.
 * ``dcu_sram_64x256.v:38``, the all-zeros reduction of one staging SRAM stuck at 1.
@@ -91,16 +94,21 @@ The mutants leave five survivors at the slice.
 * ``dcu_merge.v:164``, a term of ``b_known`` stuck at 1.
 
 The control draw also leaves the FIFO bypass terms, one FIFO SRAM's ``ce``, the March C- last-address compare and the staging room compare.
-These survivors need better tests before the mutant check can pass.
 
-The top's mutant check could not run.
-With no mutant applied, the ``runs`` run fails on the RTL as the mutant tool reads it, because that reader drops delays:
+The top's mutant check first could not run: with no mutant applied, the ``runs`` run failed on the RTL as the mutant tool reads it.
 
 .. code-block:: text
 
    ERROR at 1215000 ps: slice 2 beat 0 cycle 1643 slot 0: key 00000000 match 0 count 1 sum 0000000018391240, expected key 80000001 match 0 count 1 sum 0000000086aac28f
 
-The module that needs its delays must be kept out of that reading in the top's sign-off configuration.
+Comparing that reading with the RTL cycle by cycle showed the first difference at a key-range write for slice 1.
+The register block wrote each slice's range at a variable base, which the reading turns into a select at a negative offset, and its simulator then dropped or scrambled the ranges of slices 1 to 3.
+The writes now use constant part-selects, the old and new register blocks were proved equivalent, and every run passes on both readings.
+
+The bench was then sharpened against the survivors: every stream ``ready`` and a waiting ``result_valid`` must stay high until the second edge after ``rst_n`` falls and fall on it, drain runs on every slice, the ``peak`` run adds a one-sided stream that must still take eight records a cycle, and writing 1 to a clear sticky bit must leave it clear.
+The slice now passes and the top misses by one mutant.
+The top's survivors change the BIST address order or March sequence (invisible with fault-free SRAM models), ``SATURATED`` (needs 2^31 records in one group), ``DRAINED`` a few cycles early (shorter than a register read), the gather stage's ready under backpressure, and an output-buffer write enable whose extra writes are never read.
+The miss stands in ``signoff/pending``.
 
 The runs above predate some of the last edits to the top's RTL (output buffer, counters and chain stops).
 We ran the top's bench check again on the RTL as committed, now with ``stalls`` seed 2 as well.
