@@ -56,3 +56,7 @@ The global-route stage's timing reads far worse than the extracted timing, so it
 
 A partial sign-off run on this layout passed placement and grid; its routing check found markers in one tile of the strip on M2 and M3 that the router's own check does not report.
 It was stopped before routing, slack and macros finished, so those are not judged yet.
+
+A clean build of the same commit in CI's manner gave different figures: +27.6 ps at placement, and after routing -3.2 ps setup at SS with +12.4 ps hold and no router marker.
+Its misses are stream data bits into ``u_slice3`` and ``u_slice0``, where the top's port buffer and wire take a few picoseconds more than the 100 ps that the slice's 400 ps input budget leaves them.
+The two builds differ in the slice abstract and the synthesized netlists they started from, so the result_ready path above is not yet shown to be gone.

@@ -25,3 +25,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 06_slice_route,2026-12-22,dcu_slice,route,15.6,0.0,12.8,0,0,48205.0,80678,"Staging SRAMs 2.16 um apart. Clock latency 272 to 354 ps at SS. Utilization 68.0%, SLVT 1.9%. Area is the die."
 07_top_route,2026-12-22,dcu_top,route,-29.5,-58.4,11.1,0,0,275600.0,62963,"Routed slice views from the clock tree on. Misses start at result_ready into the output queue's clock-gate enable. North pins on M3 alone. Area is the die, 782.8 x 352.1 um."
 08_slice_signoff,2026-12-22,dcu_slice,sign-off,11.5,,12.7,,0,48205.0,80678,"Whole run: 26 passed; structure failed (lockup latches, test_mode, since allowed and passing) and record could not run. IR 0.43%, power 125.5 mW."
+07_top_route_clean,2026-12-22,dcu_top,route,-3.2,,12.4,0,0,275600.0,69334,"Clean build of the committed files, as CI makes it. Misses on stream data into u_slice3 and u_slice0. SLVT 3.3%. Area is the die."
