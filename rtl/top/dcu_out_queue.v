@@ -28,7 +28,8 @@ module dcu_out_queue (
   // HANDSHAKE
   // The head holds a copy of the oldest entry, so a push never depends on the
   // link. out_ready comes from the pin late in the cycle and only reaches the
-  // flags, the read pointer and the head's clock gate.
+  // flags, the read pointer and the head's data select. The head's clock gate
+  // is clocked early in the cycle and would not meet the pin's budget.
   assign take = head_valid & out_ready;
   assign next_select = {read_select[2:0], read_select[3]};
   assign next_valid = |(entry_valid & next_select);
@@ -78,8 +79,12 @@ module dcu_out_queue (
 
   // HEAD REGISTER
   // With the queue empty next_valid is 0, so one select serves both the
-  // refill after a take and the load of a beat into an empty queue.
+  // refill after a take and the load of a beat into an empty queue. The gate
+  // opens whenever a beat could follow the head, and a head that is not taken
+  // reloads itself.
   integer entry;
+  wire    head_hold;
+  wire    head_enable;
 
   always @(*) begin
     next_beat = 519'd0;
@@ -88,15 +93,22 @@ module dcu_out_queue (
     end
   end
 
+  assign head_hold = head_valid & ~out_ready;
+  assign head_enable = push_valid | (head_valid & next_valid) | ~rst_n;
+
   dcu_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (take | (~head_valid & push_valid) | ~rst_n),
+    .enable      (head_enable),
     .scan_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always @(posedge head_clk) begin
-    head_beat <= next_valid ? next_beat : push_beat;
+    if (head_hold) begin
+      head_beat <= head_beat;
+    end else begin
+      head_beat <= next_valid ? next_beat : push_beat;
+    end
   end
 
   assign out_beat = head_beat;
