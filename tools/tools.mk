@@ -33,11 +33,14 @@ endef
 
 # EQUIVALENCE
 # A rule sets LEC_OUT, LEC_TOP, LEC_NETLIST, LEC_STAGES, LEC_RTL, LEC_LIBERTY,
-# LEC_CLOCKS and optionally LEC_PARAMS as target variables, then runs this
+# LEC_CLOCKS and optionally LEC_PARAMS, LEC_BLACKBOX, LEC_REMOVE_PORTS and
+# LEC_CONSTANTS (a YAML map body, such as 'scan_en: 0') as target variables,
+# then runs this
 define run_equivalence
 	SYNTH='$(SYNTH)' LEC='$(LEC)' LEC_OUT='$(LEC_OUT)' LEC_TOP='$(LEC_TOP)' \
 	LEC_NETLIST='$(LEC_NETLIST)' LEC_STAGES='$(LEC_STAGES)' LEC_RTL='$(LEC_RTL)' \
 	LEC_LIBERTY='$(LEC_LIBERTY)' LEC_PARAMS='$(LEC_PARAMS)' LEC_CLOCKS='$(LEC_CLOCKS)' \
+	LEC_BLACKBOX='$(LEC_BLACKBOX)' LEC_REMOVE_PORTS='$(LEC_REMOVE_PORTS)' LEC_CONSTANTS='$(LEC_CONSTANTS)' \
 	LEC_THREADS=$(PNR_THREADS) bash tools/equivalence.sh
 endef
 
