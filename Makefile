@@ -73,7 +73,7 @@ define stamp_inputs
 endef
 
 .PHONY: all FORCE liberty slice slice-synth slice-floorplan slice-place slice-abstract slice-picture \
-  slice-lec slice-early clean-slice
+  slice-lec slice-lec-final slice-early clean-slice
 FORCE:
 
 all: slice slice-layout
@@ -129,6 +129,20 @@ slice-lec: LEC_LIBERTY = $(LIBERTY_SS)
 slice-lec: LEC_PARAMS = LANES=$(LANES)
 slice-lec: LEC_CLOCKS = clk
 slice-lec: $(SLICE_SYNTH)/netlist.v
+	$(run_equivalence)
+
+# The last netlist of the flow, with scan held off and the scan outputs removed
+slice-lec-final: LEC_OUT = $(SLICE_DIR)/equivalence
+slice-lec-final: LEC_TOP = dcu_slice
+slice-lec-final: LEC_NETLIST = $(SLICE_DIR)/final.v
+slice-lec-final: LEC_STAGES = $(SLICE_SYNTH)/stages
+slice-lec-final: LEC_RTL = $(SLICE_RTL)
+slice-lec-final: LEC_LIBERTY = $(FLOW_LIBERTY_SS)
+slice-lec-final: LEC_PARAMS = LANES=$(LANES)
+slice-lec-final: LEC_CLOCKS = clk
+slice-lec-final: LEC_REMOVE_PORTS = scan_out
+slice-lec-final: LEC_CONSTANTS = scan_en: 0
+slice-lec-final: $(SLICE_DIR)/final.odb
 	$(run_equivalence)
 
 # Every layout step reads these
@@ -222,6 +236,19 @@ check-top: $(TOP_DIR)/place.odb
 	LEVEL=dcu_top DEF=$(TOP_DIR)/place.def LEFS='$(CHECK_LEF) $(SLICE_LEF)' CHAINS=$(TOP_DIR)/scan_chains.txt \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(TOP_DIR)/check_floorplan.log)
 	@tail -1 $(TOP_DIR)/check_floorplan.log
+
+# FINAL CHECK
+# The same targets on the filled layout, for the sign-off run
+.PHONY: check-final check-final-slice check-final-top
+check-final: check-final-slice check-final-top
+check-final-slice: $(SLICE_DIR)/final.odb
+	LEVEL=dcu_slice DEF=$(SLICE_DIR)/final.def LEFS='$(CHECK_LEF)' CHAINS=$(SLICE_DIR)/scan_chains.txt \
+	  $(call run_layout,scripts/check_floorplan.tcl,$(SLICE_DIR)/check_final.log)
+	@tail -1 $(SLICE_DIR)/check_final.log
+check-final-top: $(TOP_DIR)/final.odb
+	LEVEL=dcu_top DEF=$(TOP_DIR)/final.def LEFS='$(CHECK_LEF) $(SLICE_LEF)' CHAINS=$(TOP_DIR)/scan_chains.txt \
+	  $(call run_layout,scripts/check_floorplan.tcl,$(TOP_DIR)/check_final.log)
+	@tail -1 $(TOP_DIR)/check_final.log
 
 # STAGE SLACK
 # Negative slack at a stage fails unless signoff/pending lists it. Hold is

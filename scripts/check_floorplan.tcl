@@ -59,6 +59,8 @@ set macros {}
 set blocks {}
 set cell_area 0.0
 set macro_area 0.0
+set cell_count 0
+set slvt_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -75,6 +77,10 @@ foreach inst [$block getInsts] {
       continue
     }
     set cell_area [expr {$cell_area + $area}]
+    incr cell_count
+    if {[string match "*_ASAP7_75t_SL" $name]} {
+      incr slvt_count
+    }
   }
 }
 
@@ -94,6 +100,17 @@ if {$level eq "dcu_slice"} {
   }
   set util [expr {100.0 * ($cell_area + $sram_area) / $own_area}]
   judge 1 top_utilization [format "%.1f%% of the top's own region (reported, no target)" $util]
+}
+
+# THRESHOLD VOLTAGE MIX
+# fillers and decaps are left out of the count
+set max_slvt_pct 32.0
+if {$cell_count == 0} {
+  judge 0 slvt_share "no standard cells found"
+} else {
+  set slvt_pct [expr {100.0 * $slvt_count / $cell_count}]
+  judge [expr {$slvt_pct <= $max_slvt_pct}] slvt_share \
+    [format "%.1f%% of %d cells are SLVT (at most %.0f%%)" $slvt_pct $cell_count $max_slvt_pct]
 }
 
 # MACRO ORIENTATION
@@ -237,23 +254,23 @@ judge [expr {[llength $side_faults] == 0}] pin_sides \
   "$pin_count signal pins, [llength $side_faults] misplaced [lrange $side_faults 0 4]"
 
 # ROUTING LAYERS
+# The database gives no layer of a wire's segments to a script, so the
+# signal wiring is read from the DEF's NETS section
 set max_wire_layer 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      continue
+set wire_layers [exec awk {
+  /^NETS /,/^END NETS/ {
+    for (i = 1; i < NF; i++) {
+      if (($i == "ROUTED" || $i == "NEW") && $(i + 1) ~ /^M[0-9]+$/) {
+        seen[$(i + 1)] = 1
+      }
     }
-    set layer [[$shape getTechLayer] getRoutingLevel]
-    if {$layer > $max_wire_layer} {
-      set max_wire_layer $layer
-    }
+  }
+  END { for (layer in seen) print layer }
+} $::env(DEF)]
+foreach layer $wire_layers {
+  set level_number [string range $layer 1 end]
+  if {$level_number > $max_wire_layer} {
+    set max_wire_layer $level_number
   }
 }
 judge [expr {$max_pin_layer <= $top_signal_layer && $max_wire_layer <= $top_signal_layer}] routing_layers \

@@ -21,20 +21,23 @@ top-place: $(TOP_DIR)/place.odb
 top-picture: $(TOP_DIR)/place.png
 
 # SYNTHESIS
-# The TAP's flops keep their asynchronous reset, as IEEE 1149.1 requires
+# The TAP's flops keep their asynchronous reset, as IEEE 1149.1 requires. The
+# top's settings are private, so the slice built as a prerequisite keeps its own.
+TOP_SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
+
 $(TOP_SYNTH)/inputs.sha: FORCE
 	$(call stamp_inputs,$(TOP_RTL) $(TOP_CONSTRAINTS) $(SLICE_VIEWS) $(SYNTH_SCRIPT) tools/tools.mk,\
-	  $(VTS) $(SYNTH_DONT_USE) $(SYNTH_VERSION))
+	  $(VTS) $(TOP_SYNTH_DONT_USE) $(SYNTH_VERSION))
 
-$(TOP_SYNTH)/netlist.v: SYNTH_TOP = dcu_top
-$(TOP_SYNTH)/netlist.v: SYNTH_OUT = $(TOP_SYNTH)
-$(TOP_SYNTH)/netlist.v: SYNTH_RTL = $(TOP_RTL)
-$(TOP_SYNTH)/netlist.v: SYNTH_SDC = $(TOP_SDC)
-$(TOP_SYNTH)/netlist.v: SYNTH_LIBERTY = $(LIBERTY_SS) $(SLICE_ABSTRACT)/dcu_slice_ss.lib
-$(TOP_SYNTH)/netlist.v: SYNTH_LEF += $(SLICE_LEF)
-$(TOP_SYNTH)/netlist.v: SYNTH_BLACKBOX = dcu_slice
-$(TOP_SYNTH)/netlist.v: SYNTH_DONT_USE := $(filter-out DFFASRHQN*,$(SYNTH_DONT_USE))
-$(TOP_SYNTH)/netlist.v: SYNTH_THREADS := $(TOP_THREADS)
+$(TOP_SYNTH)/netlist.v: private SYNTH_TOP = dcu_top
+$(TOP_SYNTH)/netlist.v: private SYNTH_OUT = $(TOP_SYNTH)
+$(TOP_SYNTH)/netlist.v: private SYNTH_RTL = $(TOP_RTL)
+$(TOP_SYNTH)/netlist.v: private SYNTH_SDC = $(TOP_SDC)
+$(TOP_SYNTH)/netlist.v: private SYNTH_LIBERTY = $(LIBERTY_SS) $(SLICE_ABSTRACT)/dcu_slice_ss.lib
+$(TOP_SYNTH)/netlist.v: private SYNTH_LEF += $(SLICE_LEF)
+$(TOP_SYNTH)/netlist.v: private SYNTH_BLACKBOX = dcu_slice
+$(TOP_SYNTH)/netlist.v: private SYNTH_DONT_USE := $(TOP_SYNTH_DONT_USE)
+$(TOP_SYNTH)/netlist.v: private SYNTH_THREADS := $(TOP_THREADS)
 $(TOP_SYNTH)/netlist.v: $(TOP_SYNTH)/inputs.sha | $(LIBERTY_SS) $(SLICE_VIEWS)
 	$(run_synthesis)
 
@@ -46,7 +49,7 @@ top_env = FLOW_DESIGN=dcu_top FLOW_OUT=$(TOP_DIR) FLOW_SDC=$(TOP_SDC) \
   FLOW_LIBERTY_FF='$(FLOW_LIBERTY_FF) $(SLICE_ABSTRACT)/dcu_slice_ff.lib' \
   FLOW_LIBERTY_TT='$(FLOW_LIBERTY_TT) $(SLICE_ABSTRACT)/dcu_slice_tt.lib'
 
-$(TOP_DIR)/floorplan.odb $(TOP_DIR)/place.odb: PNR_THREADS := $(TOP_THREADS)
+$(TOP_DIR)/floorplan.odb $(TOP_DIR)/place.odb: private PNR_THREADS := $(TOP_THREADS)
 
 $(TOP_DIR)/floorplan.sha: $(TOP_SYNTH)/netlist.v FORCE
 	$(call stamp_inputs,$< $(TOP_CONSTRAINTS) $(SLICE_VIEWS) flow/dcu_top/floorplan.tcl flow/dcu_top/pdn.tcl \
@@ -164,3 +167,67 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/gds.sha
 	  STREAM_CELLS='$(TOP_CELL_GDS)' STREAM_EMPTY='fakeram.*' \
 	  klayout -zz -r flow/dcu_slice/stream.py > $(TOP_DIR)/gds.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/gds.log; exit 1; }
+
+# EQUIVALENCE
+# The last netlist of the flow against the RTL, with the slices as black boxes,
+# scan held off and the scan outputs removed
+.PHONY: top-lec-final
+top-lec-final: LEC_OUT = $(TOP_DIR)/equivalence
+top-lec-final: LEC_TOP = dcu_top
+top-lec-final: LEC_NETLIST = $(TOP_DIR)/final.v
+top-lec-final: LEC_STAGES = $(TOP_SYNTH)/stages
+top-lec-final: LEC_RTL = $(TOP_RTL)
+top-lec-final: LEC_LIBERTY = $(FLOW_LIBERTY_SS)
+top-lec-final: LEC_CLOCKS = clk reg_clk tck
+top-lec-final: LEC_BLACKBOX = dcu_slice
+top-lec-final: LEC_REMOVE_PORTS = scan_out
+top-lec-final: LEC_CONSTANTS = scan_en: 0
+top-lec-final: $(TOP_DIR)/final.odb
+	$(run_equivalence)
+
+# TOP VIEWS
+# LEF and one timing view a corner, each written in a session of its own
+$(TOP_DIR)/abstract_final.sha: $(TOP_DIR)/final.odb FORCE
+	$(call stamp_inputs,$< $(TOP_CONSTRAINTS) flow/dcu_top/abstract_final.tcl $(TOP_FLOW),$(PNR_VERSION))
+
+$(TOP_DIR)/abstract_final/dcu_top.lef: $(TOP_DIR)/abstract_final.sha | $(ALL_LIBERTY)
+	@mkdir -p $(TOP_DIR)/abstract_final
+	for corner in ss ff tt; do \
+	  $(top_routed_env) FLOW_CORNERS=$$corner \
+	    $(call run_layout,flow/dcu_top/abstract_final.tcl,$(TOP_DIR)/abstract_final/$$corner.log); \
+	done
+
+# HAND-OFF
+# The views that chip integration takes, copied out of the stages under
+# their customary names. The mode constraints source the sign-off command's
+# port-budget helper; the written func constraints stand alone.
+.PHONY: handoff handoff-slice handoff-top
+handoff: handoff-slice handoff-top
+
+handoff-slice: $(SLICE_DIR)/final.gds $(SLICE_DIR)/abstract_final/dcu_slice.lef
+	rm -rf $(SLICE_DIR)/handoff
+	mkdir -p $(SLICE_DIR)/handoff/sdc
+	cp $(SLICE_DIR)/final.gds $(SLICE_DIR)/handoff/dcu_slice.gds
+	cp $(SLICE_DIR)/final.def $(SLICE_DIR)/handoff/dcu_slice.def
+	cp $(SLICE_DIR)/final.v $(SLICE_DIR)/handoff/dcu_slice.v
+	cp $(SLICE_DIR)/final.spef $(SLICE_DIR)/handoff/dcu_slice.spef
+	cp $(SLICE_DIR)/abstract_final/dcu_slice.lef $(SLICE_DIR)/abstract_final/dcu_slice_*.lib $(SLICE_DIR)/handoff/
+	cp $(SLICE_DIR)/scan_chains.txt $(SLICE_DIR)/handoff/dcu_slice_chains.txt
+	cp constraints/dcu_slice/*.sdc $(SLICE_DIR)/handoff/sdc/
+	cp $(SLICE_DIR)/final.sdc $(SLICE_DIR)/handoff/dcu_slice_func.sdc
+	cd $(SLICE_DIR)/handoff && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
+	@ls $(SLICE_DIR)/handoff
+
+handoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/abstract_final/dcu_top.lef handoff-slice
+	rm -rf $(TOP_DIR)/handoff
+	mkdir -p $(TOP_DIR)/handoff/sdc
+	cp $(TOP_DIR)/final.gds $(TOP_DIR)/handoff/dcu_top.gds
+	cp $(TOP_DIR)/final.def $(TOP_DIR)/handoff/dcu_top.def
+	cp $(TOP_DIR)/final.v $(TOP_DIR)/handoff/dcu_top.v
+	cp $(TOP_DIR)/final.spef $(TOP_DIR)/handoff/dcu_top.spef
+	cp $(TOP_DIR)/abstract_final/dcu_top.lef $(TOP_DIR)/abstract_final/dcu_top_*.lib $(TOP_DIR)/handoff/
+	cp $(TOP_DIR)/scan_chains.txt $(TOP_DIR)/handoff/dcu_top_chains.txt
+	cp constraints/dcu_top/*.sdc $(TOP_DIR)/handoff/sdc/
+	cp $(TOP_DIR)/final.sdc $(TOP_DIR)/handoff/dcu_top_func.sdc
+	cd $(TOP_DIR)/handoff && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
+	@ls $(TOP_DIR)/handoff
