@@ -250,6 +250,22 @@ check-final-top: $(TOP_DIR)/final.odb
 	  $(call run_layout,scripts/check_floorplan.tcl,$(TOP_DIR)/check_final.log)
 	@tail -1 $(TOP_DIR)/check_final.log
 
+# GROUP SLACK
+# The routed slack of the paths that the design review budgeted: the merge
+# loop in the slice, the result chain and the output buffer at the top
+.PHONY: group-slack group-slack-slice group-slack-top
+SLICE_SLACK_GROUPS ?= merge u_merge.* carry u_carry.* compact u_compact.*
+TOP_SLACK_GROUPS ?= chain u_stop* buffer u_buffer.*
+group-slack: group-slack-slice group-slack-top
+group-slack-slice: $(SLICE_DIR)/final.odb
+	$(slice_env) FLOW_CORNERS=ss SLACK_GROUPS='$(SLICE_SLACK_GROUPS)' \
+	  $(call run_layout,scripts/group_slack.tcl,$(SLICE_DIR)/group_slack.log)
+	@grep '^flow:' $(SLICE_DIR)/group_slack.log
+group-slack-top: $(TOP_DIR)/final.odb
+	$(top_routed_env) FLOW_CORNERS=ss SLACK_GROUPS='$(TOP_SLACK_GROUPS)' \
+	  $(call run_layout,scripts/group_slack.tcl,$(TOP_DIR)/group_slack.log)
+	@grep '^flow:' $(TOP_DIR)/group_slack.log
+
 # STAGE SLACK
 # Negative slack at a stage fails unless signoff/pending lists it. Hold is
 # judged from the clock tree on, since placement times ideal clocks.
@@ -261,9 +277,24 @@ slack-top: $(TOP_DIR)/route.odb
 	scripts/check_stage.sh dcu_top place $(TOP_DIR)/place.log setup
 	scripts/check_stage.sh dcu_top route $(TOP_DIR)/route.log "setup hold drc"
 
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on each, one at a
+# time, and the project's own checks on the final layouts. It runs outside CI.
+SIGNOFF_ARGS ?= -j $(PNR_THREADS)
+SIGNOFF_STEPS := slice-layout top-layout handoff signoff-slice signoff-top slice-lec-final top-lec-final \
+  check-final-slice check-final-top group-slack-slice group-slack-top flat-timing netlist-sims
+.PHONY: signoff signoff-slice signoff-top
+signoff:
+	scripts/run_tests.sh $(SIGNOFF_STEPS)
+signoff-slice: $(SLICE_DIR)/final.gds
+	signoff run signoff/dcu_slice.toml $(SIGNOFF_ARGS)
+signoff-top: $(TOP_DIR)/final.gds
+	signoff run signoff/dcu_top.toml $(SIGNOFF_ARGS)
+
 # CONTINUOUS INTEGRATION
 # Each step is one make target; the script prints a line per step and the total
-CI_STEPS := unit bench-top bench-slice slice slice-layout slice-lec slice-early check-slice slack-slice top top-layout top-early check-top slack-top
+CI_STEPS := unit bench-top bench-slice slice slice-layout slice-lec-final slice-early check-slice slack-slice \
+  top top-layout top-lec-final top-early check-top slack-top
 .PHONY: test
 test:
 	scripts/run_tests.sh $(CI_STEPS)
