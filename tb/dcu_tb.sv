@@ -201,6 +201,7 @@ module dcu_tb;
   int       stopped_cycles [4];
   int       quiet_cycles [8];          // cycles since the stream last offered a beat
   int       enabled_cycles [4];        // cycles since software last enabled the slice
+  longint   closed_cycle [8];          // cycle in which the stream's last beat was taken
   bit       control_in_flight = 0;
 
   bit       core_sync1 = 0;
@@ -313,6 +314,7 @@ module dcu_tb;
           window_records += stream_last[i] ? ((stream_count[i] > 8) ? 8 : stream_count[i]) : 8;
         end
       end
+      if (taken[i] && stream_last[i]) closed_cycle[i] = cycle;
       if (taken[i] && traffic.queue[i].size() > 0) void'(traffic.queue[i].pop_front());
     end
     for (int s = 0; s < 4; s++) begin
@@ -390,6 +392,7 @@ module dcu_tb;
   // REGISTER PORT MASTER
 
   realtime ack_time = 0;
+  longint  request_cycle = 0;          // core cycle at the first reg_clk edge that sees the request
 
   // The master drives just after the edge, clear of the monitor's sampling. With at_once the
   // request follows the current edge, for the first cycle after a reset.
@@ -411,6 +414,7 @@ module dcu_tb;
     waited = 0;
     do begin
       @(posedge reg_clk);
+      if (waited == 0) request_cycle = cycle;
       waited++;
     end while (reg_ack !== 1'b1 && waited < REG_TIMEOUT);
     if (reg_ack !== 1'b1) begin
@@ -924,6 +928,27 @@ module dcu_tb;
         report_error($sformatf("%0.1f records per 1,000 cycles from one-sided streams, below 95%% of 4 slices x 8 lanes", records_rate));
       end
       wait_idle(40000, "one-sided workload");
+
+      // Four-record groups give a lone slice two results per cycle, well inside the output
+      // link, so each slice must keep its eight lanes busy without help from the others.
+      for (int s = 0; s < 4; s++) begin
+        traffic.push_grouped_runs(s, slice_model[s].key_lo + 32'd16, 14, 64, 4);
+        wait_clk(400);
+        window_cycles = 0;
+        window_records = 0;
+        measuring = 1;
+        wait_clk(800);
+        measuring = 0;
+        if (traffic.queue[2 * s].size() == 0 || traffic.queue[2 * s + 1].size() == 0) begin
+          report_error($sformatf("slice %0d ran dry inside its own window", s));
+        end
+        records_rate = 1000.0 * window_records / window_cycles;
+        $display("slice %0d alone with groups of four: %0.1f records per 1,000 cycles", s, records_rate);
+        if (records_rate < 7600.0) begin
+          report_error($sformatf("slice %0d alone took %0.1f records per 1,000 cycles, below 95%% of 8 lanes", s, records_rate));
+        end
+        wait_idle(20000, $sformatf("slice %0d alone", s));
+      end
     end
     $display("FIGURE cycles %0d", cycle);
     check_counters_exact();
@@ -1425,6 +1450,81 @@ module dcu_tb;
     end
     check_counters_exact();
     check_status_idle();
+
+    sweep_drained_rise();
+    check_counters_exact();
+    check_status_idle();
+  endtask
+
+  // Every slice is disabled with stream A one run ahead, then stream B closes the run and STATUS
+  // is read at a sweep of offsets from that last beat. A disabled slice that has stopped takes
+  // nothing more, so once one offset has read DRAINED[s] set, no later offset may read it clear.
+  task automatic sweep_drained_rise();
+    int        first_set [4];          // smallest offset that read DRAINED set
+    int        last_clear [4];         // largest offset that read DRAINED clear
+    bit [31:0] status;
+
+    for (int s = 0; s < 4; s++) begin
+      first_set[s] = 1 << 30;
+      last_clear[s] = -(1 << 30);
+    end
+
+    for (int target = 0; target < 40; target++) begin
+      int periods;
+      int edges;
+
+      set_control(4'hf);
+      stream_hold = 8'haa;
+      for (int s = 0; s < 4; s++) begin
+        bit [31:0] base;
+        base = slice_model[s].key_lo + 32'd10;
+        traffic.push_keys(2 * s, '{base, base + 32'd1, base + 32'd1}, 0);
+        traffic.push_keys(2 * s + 1, '{base + 32'd1, base + 32'd2}, 0);
+      end
+      for (int s = 0; s < 4; s++) wait_queue(2 * s, 0);
+      set_control(4'h0);
+
+      // Both sides count from one reg_clk edge, so the request meets the core at a known
+      // offset, to within a cycle, from the beat that B takes two clk edges after its release.
+      periods = target / 6 + 2;
+      edges = int'($floor(periods * 5.0 / clk_period_ns)) - target - 2;
+      @(posedge reg_clk);
+      fork
+        begin
+          repeat (edges) @(posedge clk);
+          stream_hold = 8'h00;
+        end
+        begin
+          repeat (periods - 1) @(posedge reg_clk);
+          reg_read_word(ADDR_STATUS, status, 1);
+        end
+      join
+
+      for (int s = 0; s < 4; s++) begin
+        int offset;
+        if (traffic.queue[2 * s + 1].size() != 0) begin
+          report_error($sformatf("stream %0d did not close its run after the disable", 2 * s + 1));
+          continue;
+        end
+        offset = int'(request_cycle - closed_cycle[2 * s + 1]);
+        if (status[s] && offset < first_set[s]) first_set[s] = offset;
+        if (!status[s] && offset > last_clear[s]) last_clear[s] = offset;
+      end
+      for (int s = 0; s < 4; s++) wait_drained(s, 20);
+    end
+
+    // One cycle of slack covers the phase of the request's synchronizer.
+    for (int s = 0; s < 4; s++) begin
+      $display("DRAINED[%0d] read clear up to %0d cycles and set from %0d cycles after the last beat",
+               s, last_clear[s], first_set[s]);
+      if (last_clear[s] < 0 || first_set[s] == 1 << 30) begin
+        report_error($sformatf("the sweep did not cross the rise of DRAINED[%0d]", s));
+      end else if (last_clear[s] > first_set[s] + 1) begin
+        report_error($sformatf("DRAINED[%0d] read set %0d cycles after the last beat but clear at %0d cycles",
+                               s, first_set[s], last_clear[s]));
+      end
+    end
+    set_control(4'hf);
   endtask
 
   // Streams of every slice keep flowing in the background.
@@ -1809,6 +1909,7 @@ module dcu_tb;
       stream_valid_pct[i] = 100;
       stream_budget[i] = -1;
       quiet_cycles[i] = 0;
+      closed_cycle[i] = 0;
     end
     for (int s = 0; s < 4; s++) enabled_cycles[s] = 0;
     for (int s = 0; s < 4; s++) begin
