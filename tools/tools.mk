@@ -51,3 +51,9 @@ run_layout = $(PNR) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 # SIMULATION
 # $(call run_simulation,FILE_LIST,TOP,PARAMETERS,EXTRA_FILES,LOG)
 run_simulation = $(SIM) -f $(1) $(4) --top $(2) $(foreach p,$(3),-G$(p)) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+
+# NETLIST SIMULATION
+# Final netlists run in four states from X with the kit's cell models, whose
+# timing checks are left out because the netlists carry no delays
+SIM_THREADS := 4
+SIM_NETLIST = $(SIM) -nospecify --threads $(SIM_THREADS)
