@@ -198,6 +198,10 @@ ifneq ($(wildcard flow/dcu_top/rules.mk),)
 all: top top-layout
 endif
 
+# FLAT TIMING AND NETLIST SIMULATIONS
+include scripts/flat_timing.mk
+include scripts/netlist.mk
+
 # UNIT TESTS
 # The slice test takes the clock-gate cell from the kit's own model
 KIT_SEQ_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v

@@ -12,4 +12,10 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester shifts clk and reg_clk from one source at 100 MHz, so the two are timed together here
 # and the lockup latches between their chains keep their hold checks.
 source [file join [file dirname [info script]] tap_crossings.sdc]
+
+# REGISTER PORT IN SHIFT
+# The register port is idle while shifting, and the clk flops that sample its pins take their scan input, so
+# nothing the pins carry is captured. The hold check from the pins to clk is dropped here, and the lockup latches
+# between the reg_clk and clk chains keep theirs.
+set_false_path -hold -from [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}] -to [get_clocks clk]
 source [file join [file dirname [info script]] ports.sdc]

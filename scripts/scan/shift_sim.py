@@ -178,6 +178,7 @@ def main():
                         help="a partition instance, its chain list and the first scan port bit it takes")
     parser.add_argument("--model", action="append", default=[], help="macro model (default rtl/models/*.v)")
     parser.add_argument("--work", required=True, help="folder for the generated testbench and log")
+    parser.add_argument("--name", default="shift simulation", help="name for the verdict line")
     parser.add_argument("--simulator", required=True,
                         help="command that is run as: SIMULATOR -f FILELIST --top shift_tb")
     arguments = parser.parse_args()
@@ -188,6 +189,15 @@ def main():
     if not chains:
         sys.exit(f"{arguments.chains} lists no chains")
     ports = read_ports(arguments.netlist, arguments.top)
+
+    # Every scan port bit must start or end exactly one listed chain
+    for name, end in (("scan_in", "in"), ("scan_out", "out")):
+        width = ports.get(name, ("", 0))[1]
+        bits = sorted(chain[end][1] for chain in chains)
+        if bits != list(range(width)):
+            missing = sorted(set(range(width)) - set(bits))
+            sys.exit(f"{name} has {width} bits, but the chain lists cover {len(set(bits))} of them "
+                     f"(first missing {missing[:4]}, {len(bits) - len(set(bits))} repeated)")
     os.makedirs(arguments.work, exist_ok=True)
     write_header(os.path.join(arguments.work, "shift_tb_dut.svh"), arguments.top, ports, chains)
 
@@ -195,13 +205,15 @@ def main():
     # The kit ships RVT models only. The other flavours are the same
     # functions, so renamed copies are written beside the testbench.
     models, flavours = cell_models(arguments.netlist)
+    copies = []
     for flavour in flavours:
         copy = os.path.join(arguments.work, f"cells_{flavour}.v")
         with open(copy, "w") as target:
             for model in models:
                 with open(model) as source:
                     target.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", source.read()))
-        models.append(copy)
+        copies.append(copy)
+    models += copies
     macros = arguments.model or sorted(
         os.path.join(REPOSITORY, "rtl", "models", name) for name in os.listdir(os.path.join(REPOSITORY, "rtl", "models")))
 
@@ -212,35 +224,52 @@ def main():
             listing.write(os.path.abspath(path) + "\n")
 
     # RUN
-    print(f"shift simulation: {len(chains)} chains, {sum(c['length'] for c in chains)} flops, "
+    print(f"{arguments.name}: {len(chains)} chains, {sum(c['length'] for c in chains)} flops, "
           f"longest {max(c['length'] for c in chains)}", flush=True)
     start = time.time()
     log_path = os.path.join(arguments.work, "shift_tb.log")
     command = arguments.simulator.split() + ["-f", file_list, "--top", "shift_tb"]
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        output, status = result.stdout, result.returncode
     except OSError as problem:
-        print(f"shift simulation: {problem}")
-        print(f"0 passed, {len(chains)} failed")
-        sys.exit(1)
+        output, status = f"{problem}\n", 1
     with open(log_path, "w") as log:
-        log.write(result.stdout)
-    summary = [line for line in result.stdout.splitlines() if re.fullmatch(r"\d+ passed, \d+ failed", line.strip())]
-    for line in result.stdout.splitlines():
+        log.write(output)
+
+    # VERDICT
+    # Every chain must report, with no mismatch, and the simulator must exit cleanly
+    lines = output.splitlines()
+    summary = [line for line in lines if re.fullmatch(r"\d+ passed, \d+ failed", line.strip())]
+    for line in lines:
         if line.startswith("chain ") or "watchdog" in line:
             print(line)
-    print(f"shift simulation: {time.time() - start:.0f} s, log in {log_path}")
-    if not summary:
-        print(result.stdout[-3000:])
-        print(f"0 passed, {len(chains)} failed")
-        sys.exit(1)
-    passed, failed = (int(word) for word in re.findall(r"\d+", summary[-1]))
-    if result.returncode != 0 and failed == 0:
-        print(f"shift simulation: the simulator exited with {result.returncode}")
+    print(f"{arguments.name}: {time.time() - start:.0f} s, log in {log_path}")
+    if summary:
+        passed, failed = (int(word) for word in re.findall(r"\d+", summary[-1]))
+    else:
+        print("\n".join(lines[-30:]))
+        passed, failed = 0, len(chains)
+    if status != 0 and failed == 0:
+        print(f"{arguments.name}: the simulator exited with {status}")
         passed, failed = 0, len(chains)
     print(f"{passed} passed, {failed} failed")
-    sys.exit(0 if failed == 0 and passed == len(chains) else 1)
+    verdict = "PASS" if failed == 0 and passed == len(chains) else "FAIL"
+    print(f"{arguments.name}: {verdict}")
+    sys.exit(0 if verdict == "PASS" else 1)
 
 
 if __name__ == "__main__":
-    main()
+    # A list or netlist that cannot be read is a failure with a verdict line too
+    try:
+        main()
+    except (OSError, ValueError, KeyError) as problem:
+        print(f"shift simulation: {problem}")
+        print("shift simulation: FAIL")
+        sys.exit(1)
+    except SystemExit as stop:
+        if isinstance(stop.code, str):
+            print(stop.code)
+            print("shift simulation: FAIL")
+            sys.exit(1)
+        raise

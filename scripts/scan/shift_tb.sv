@@ -11,8 +11,14 @@ module shift_tb;
   localparam int PATTERNS = CODE_BITS + 1;
   localparam int REPORTED = 4;
 
+  // Zeros flush every chain, and then a single one goes in at MARKER. The
+  // shifts until it comes out give each chain's length independently of the list.
+  localparam int MARKER = MAX_LENGTH + 16;
+  localparam int FLUSH_SHIFTS = 2 * MARKER;
+
   bit history [CHAINS][$];
   int mismatches [CHAINS];
+  int measured [CHAINS];
   int passed = 0;
   int failed = 0;
 
@@ -35,6 +41,9 @@ module shift_tb;
     #3;
     for (int chain = 0; chain < CHAINS; chain++) begin
       edges = history[chain].size();
+      if (measured[chain] == 0 && edges > MARKER && scan_out[OUT_BIT[chain]] === !OUT_PARITY[chain]) begin
+        measured[chain] = edges - MARKER;
+      end
       if (edges >= LENGTH[chain]) begin
         expected = history[chain][edges - LENGTH[chain]] ^ OUT_PARITY[chain];
         if (scan_out[OUT_BIT[chain]] !== expected) begin
@@ -84,7 +93,7 @@ module shift_tb;
 `endif
 
   initial begin
-    #(20.0 * (PATTERNS + 1) * (MAX_LENGTH + 10) + 10000.0);
+    #(20.0 * ((PATTERNS + 1) * (MAX_LENGTH + 10) + FLUSH_SHIFTS) + 10000.0);
     $display("watchdog: shift did not finish");
     $fatal(1, "watchdog");
   end
@@ -101,6 +110,15 @@ module shift_tb;
     load_scan_mode();
 `endif
     #20;
+
+    // CHAIN LENGTH
+    for (int shift = 0; shift < FLUSH_SHIFTS; shift++) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        scan_in[IN_BIT[chain]] = shift == MARKER;
+        history[chain].push_back(shift == MARKER);
+      end
+      shift_cycle();
+    end
 
     // LOAD AND UNLOAD
     // The last round only unloads the previous pattern.
@@ -137,8 +155,12 @@ module shift_tb;
 
     // RESULTS
     for (int chain = 0; chain < CHAINS; chain++) begin
-      $display("chain %0d (%s to %s, %0d flops): %s, %0d mismatches", chain, IN_NAME[chain],
-               OUT_NAME[chain], LENGTH[chain], mismatches[chain] == 0 ? "pass" : "FAIL", mismatches[chain]);
+      if (measured[chain] != LENGTH[chain]) begin
+        mismatches[chain]++;
+      end
+      $display("chain %0d (%s to %s, %0d flops listed, %0d measured): %s, %0d mismatches", chain,
+               IN_NAME[chain], OUT_NAME[chain], LENGTH[chain], measured[chain],
+               mismatches[chain] == 0 ? "pass" : "FAIL", mismatches[chain]);
       if (mismatches[chain] == 0) begin
         passed++;
       end else begin
