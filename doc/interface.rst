@@ -35,6 +35,9 @@ A neighbour that samples them on the same clock sees a clean value.
 
 ``trst_n`` resets the TAP controller, its instruction register and the mode flops asynchronously, with or without ``tck`` running, as IEEE 1149.1 requires.
 
+The domains may leave reset in either order.
+At power-up the register port's flops hold arbitrary values until ``reg_rst_n`` has reached them, so the core takes a register request only once both the ``reg_rst_n`` pin and the port's synchronized reset, each brought into ``clk`` through two flops, are high.
+
 In scan mode (``test_mode`` = 1) the core and register-port reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n`` drive the reset directly from the pins.
 
 Reset of one domain alone
@@ -50,7 +53,7 @@ Reset of one domain alone
      - Every slice, the result chain, the output buffer, the registers and counters are cleared. Stream ``ready`` and ``result_valid`` are low. Beats accepted before the logic entered reset are lost, and a run in progress is not completed. A register request waits without ``reg_ack``. A BIST run is stopped and its status cleared.
      - ``CONTROL`` is 0, so every slice is disabled and stream ``ready`` stays low until software enables it. A register request that is pending, or that arrives in the first cycle after release, is serviced normally. ``result_valid`` stays low until a result exists.
    * - ``reg_rst_n``
-     - ``reg_ack`` is low and ``reg_rdata`` is 0. A request in progress is dropped. A write that the core had already performed stays performed, and one that it had not yet seen is not performed, so software must repeat a write that a register-port reset cut off.
+     - ``reg_ack`` is low and ``reg_rdata`` is 0. A request in progress is dropped, and the core takes no request from two ``clk`` edges after the pin falls until the port's reset has been released. A write that the core had already performed stays performed, and one that it had not yet seen is not performed, so software must repeat a write that a register-port reset cut off.
      - A request raised in the first cycle after release is held until the core has finished with any request that the reset cut off, and is then serviced normally.
    * - ``trst_n``
      - The TAP is in Test-Logic-Reset, the instruction is IDCODE and ``test_mode`` is 0. A BIST run in progress is aborted: the SRAM contents are undefined and the status reports aborted.

@@ -52,6 +52,11 @@ reason = "The register request level enters clk through a two-flop synchronizer.
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_reg_reset.u_sync.stage2*"]
+reason = "The register port's synchronized reset enters clk through a two-flop synchronizer, so that the core takes no request before that reset has cleared the request flop."
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_bridge.core_ack*"]
 reason = "The register acknowledge level returns to reg_clk through a two-flop synchronizer."
 
@@ -83,18 +88,12 @@ reason = "The BIST status is held once done, and tck captures it behind the sync
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
-reason = "Each pin enters its domain through reset synchronizers, and in scan the test_mode bypass drives the domain's resets from it. Synthesis builds that bypass as a hazard-free mux whose consensus term keeps the pin in the structure of the reset nets while test_mode is 0, so the reset scheme cannot be traced."
+reason = "Each pin enters its domain through reset synchronizers (reg_rst_n also enters clk through a two-flop synchronizer that keeps the core from taking a request while the register port is in reset), and in scan the test_mode bypass drives the domain's resets from it. Synthesis builds that bypass as a hazard-free mux whose consensus term keeps the pin in the structure of the reset nets while test_mode is 0, so the reset scheme cannot be traced."
 
 [[crossing]]
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 resets the TAP flops asynchronously. The pin is released with tms high, so the controller stays in Test-Logic-Reset."
-
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["scan_out"]
-reason = "A chain that ends in the reg_clk domain reaches its scan output, which the tester reads only in shift mode, where clk and reg_clk are one clock."
 
 # SCAN
 [[inserted]]

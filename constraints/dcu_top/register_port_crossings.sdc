@@ -1,9 +1,9 @@
 # REGISTER PORT CROSSINGS
-# The request reaches clk through a two-flop synchronizer. Address, data and direction come straight from the pins,
+# The request and the port's synchronized reset reach clk through two-flop synchronizers. Address, data and direction come straight from the pins,
 # held by the master until the acknowledge, and clk samples them only behind the synchronized request. The bound is
 # the port's 2.5 ns budget plus one core period.
 set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 3240.7
-# The synchronizer resolves the request and the held inputs are stable when sampled, so no hold check applies.
+# The synchronizers resolve the request and the reset, and the held inputs are stable when sampled, so no hold check applies.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 # The acknowledge crosses through a synchronizer, and the read data is held while reg_clk samples it behind that acknowledge.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 740.7

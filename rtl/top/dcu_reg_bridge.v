@@ -3,6 +3,7 @@ module dcu_reg_bridge (
   // REGISTER PORT
   input             reg_clk,
   input             reg_rst_n,         // synchronized
+  input             reg_rst_pin_n,     // the register port's reset pin
   input             reg_req,
   input             reg_write,
   input      [9:0]  reg_addr,
@@ -27,6 +28,8 @@ module dcu_reg_bridge (
   reg        access_q;
   wire       core_ack_sync;
   wire       request_sync;
+  wire       port_pin_sync;
+  wire       port_reset_sync;
   wire       capture;
 
   // REG_CLK SIDE
@@ -73,7 +76,20 @@ module dcu_reg_bridge (
     .sync_out (request_sync)
   );
 
-  assign capture = request_sync & ~core_ack & ~access_q;
+  // The core takes a request only while the register port is out of reset.
+  // After power-up the core may leave reset before the register port's flops
+  // have been reset, and until then the request flop holds an arbitrary value.
+  // The pin's level reaches clk two edges after the pin falls, before the
+  // register port's own reset does, and the port's synchronized reset reaches
+  // clk after that reset has cleared the request flop, so a request is taken
+  // only when both are high.
+  dcu_sync #(.WIDTH(2)) u_port_reset_sync (
+    .clk      (clk),
+    .async_in ({reg_rst_pin_n, reg_rst_n}),
+    .sync_out ({port_pin_sync, port_reset_sync})
+  );
+
+  assign capture = port_pin_sync & port_reset_sync & request_sync & ~core_ack & ~access_q;
 
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -468,6 +468,7 @@ module dcu_top (
   dcu_reg_bridge u_bridge (
     .reg_clk      (reg_clk),
     .reg_rst_n    (reg_domain_rst_n),
+    .reg_rst_pin_n(reg_rst_n),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),
