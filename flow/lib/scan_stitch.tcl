@@ -270,6 +270,62 @@ proc scan_stitch_chains {count} {
     }
   }
 
+  # CHAIN ENDS IN THE MAIN DOMAIN
+  # The scan ports are timed against the largest domain's clock, so a chain that
+  # goes on into a smaller domain comes back to the main one for its last part:
+  # its main segment is cut in two along its longer side, the half nearer the
+  # scan input first, and the smaller domains run between the halves. Every
+  # scan output is then launched by a lockup latch on the main clock.
+  set main_root [lindex $domain_order 0 0]
+  set returns 0
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set parts [dict get $segments $chain]
+    if {[llength $parts] < 2 || [lindex $parts end 0] eq $main_root} {
+      continue
+    }
+    set main_index -1
+    for {set index 0} {$index < [llength $parts]} {incr index} {
+      if {[lindex $parts $index 0] eq $main_root} {
+        set main_index $index
+        break
+      }
+    }
+    if {$main_index < 0 || [llength [lindex $parts $main_index 1]] < 2} {
+      continue
+    }
+    set members [lindex $parts $main_index 1]
+    set xs [lsort -real -index 0 $members]
+    set ys [lsort -real -index 1 $members]
+    set width [expr {[lindex $xs end 0] - [lindex $xs 0 0]}]
+    set height [expr {[lindex $ys end 1] - [lindex $ys 0 1]}]
+    set sorted [expr {$width >= $height ? $xs : $ys}]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set in_port [dict get $free_in [lindex $bits $chain]]
+    if {![catch {$in_port getFirstPinPlacementStatus} status] && $status in {PLACED FIXED COVER FIRM}} {
+      set pin_box [$in_port getBBox]
+      set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $units}]
+      set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+      set axis [expr {$width >= $height ? 0 : 1}]
+      set pin_coordinate [expr {$axis == 0 ? $pin_x : $pin_y}]
+      set low_mean 0.0
+      foreach member $low {
+        set low_mean [expr {$low_mean + [lindex $member $axis] / [llength $low]}]
+      }
+      set high_mean 0.0
+      foreach member $high {
+        set high_mean [expr {$high_mean + [lindex $member $axis] / [llength $high]}]
+      }
+      if {abs($high_mean - $pin_coordinate) < abs($low_mean - $pin_coordinate)} {
+        lassign [list $high $low] low high
+      }
+    }
+    set others [lreplace $parts $main_index $main_index]
+    dict set segments $chain [list [list $main_root $low] {*}$others [list $main_root $high]]
+    incr returns
+  }
+
   # ORDER INSIDE A SEGMENT
   # Each segment follows a Hilbert curve over its bounding square, turned so
   # that it starts at the corner nearest the scan input pin or the previous
@@ -468,8 +524,8 @@ proc scan_stitch_chains {count} {
   puts [format "scan_stitch_chains: %d flops in %d chains of %d to %d (spread %.2f%%), %s" \
     $total $count $shortest $longest [expr {100.0 * ($longest - $shortest) / $longest}] \
     [join [lmap entry $domain_order {format "%s %d" {*}$entry}] ", "]]
-  puts [format "scan_stitch_chains: %d domain crossings, %d synchronizer stages moved off a chain end" \
-    $crossings $sync_moves]
+  puts [format "scan_stitch_chains: %d domain crossings, %d chains back in %s at their end, %d synchronizer stages moved off a chain end" \
+    $crossings $returns $main_root $sync_moves]
   puts [format "scan_stitch_chains: %.0f um of flop-to-flop wire, %.2f um a link, %.1f s" \
     $wire [expr {$wire / max(1, $total - $count)}] $seconds]
   puts "scan_stitch_chains: chain list in $::scan_chain_file"
