@@ -11,14 +11,20 @@ flow_hook route
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# HOLD ON ROUTED WIRES
+# SETUP AND HOLD ON ROUTED WIRES
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
 set hold_margin 10.0
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
 unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
+# Setup and hold are repaired together on the routed wires. The stream inputs
+# into the slices have a window of about 14 ps between setup at SS and hold at
+# FF, and hold repair alone spent all of it on hold (routed setup -3.0 ps).
+# Together the repair keeps 7 ps of setup and pads hold up to the 10 ps margin
+# where the window allows.
+set setup_margin 7.0
+repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 set_dont_use $delay_cells
 detailed_placement
 check_placement
