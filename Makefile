@@ -304,9 +304,11 @@ test:
 	scripts/run_tests.sh $(CI_STEPS)
 
 # DOCUMENT PICTURES
-# Small copies of the placement pictures for the README; they are committed
+# Small copies of the placement pictures and the top's routed layout for the
+# README; they are committed
 .PHONY: doc-images
-doc-images: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png
+doc-images: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png $(TOP_DIR)/final.png
 	@mkdir -p doc/images
+	convert $(TOP_DIR)/final.png -resize 900x -colors 64 doc/images/dcu_top_final.png
 	convert $(TOP_DIR)/place.png -resize 900x -colors 64 doc/images/dcu_top_place.png
 	convert $(SLICE_DIR)/place.png -resize x600 -colors 64 doc/images/dcu_slice_place.png

@@ -87,14 +87,15 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 # CLOCK TREE AND ROUTING
-.PHONY: top-layout top-cts top-groute top-route top-final top-gds
+.PHONY: top-layout top-cts top-groute top-route top-final top-gds top-final-picture
 
-top-layout: top-gds
+top-layout: top-gds top-final-picture
 top-cts: $(TOP_DIR)/clock.odb
 top-groute: $(TOP_DIR)/groute.odb
 top-route: $(TOP_DIR)/route.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
+top-final-picture: $(TOP_DIR)/final.png
 
 # From the tree on, the slices are timed with their routed views, whose clock
 # pin carries the slice's own insertion delay. The placed stages keep the
@@ -231,3 +232,13 @@ handoff-top: $(TOP_DIR)/final.gds $(TOP_DIR)/abstract_final/dcu_top.lef handoff-
 	cp $(TOP_DIR)/final.sdc $(TOP_DIR)/handoff/dcu_top_func.sdc
 	cd $(TOP_DIR)/handoff && sha256sum $$(find . -type f ! -name SHA256SUMS | sort) > SHA256SUMS
 	@ls $(TOP_DIR)/handoff
+
+# PICTURE
+$(TOP_DIR)/final_picture.sha: $(TOP_DIR)/final.odb FORCE
+	$(call stamp_inputs,$(TOP_DIR)/final.def flow/lib/picture.tcl,)
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/final_picture.sha
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(TOP_DIR)/final.def FLOW_IMAGE=$@ \
+	  FLOW_LEF='$(FLOW_LEF) $(SLICE_LEF)' \
+	  openroad -no_init -no_splash -exit flow/lib/picture.tcl > $(TOP_DIR)/final_picture.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/final_picture.log; exit 1; }
