@@ -1,5 +1,11 @@
 include = "signoff/dcu_top.limits.toml"
 design = "design.json"
+# The timing audits behind constrained, exceptions and sdc trace every one of the top's
+# 4,968 ports before and after the exceptions, in each mode, on the routed layout.
+# At the default time-out the capture mode's audit stopped after 60 minutes, with
+# every port traced before the exceptions and 82% after them, so each tool gets
+# three times as long.
+patience = 3
 
 # MACROS
 [[macro]]
