@@ -69,7 +69,7 @@ First review
      - Two rows of four rotated 256x128 SRAMs over slices 2 and 3 leave about 995 usable tracks in a 46 um strip for about 1,050 signals.
      - medium
      - Superseded by R2-2. The output buffer has a column at the east end, and the strip is 45.36 um deep.
-     - top placement and top layout: global route with no overflow, 6 strip edges one track over the derated capacity, 23% use of M4 and M6
+     - top placement and top layout: global route with no overflow; run 09 (commit 53a74de) ends global routing with 44 gcell edges one track over the adjusted capacity, all with free tracks, and detailed routing with no marker
    * - DR-10
      - Rotated 256x128 SRAMs are 84 um wide, so two side by side exceed the slice, and unrotated ones side by side face each other's bodies.
      - medium
@@ -84,12 +84,12 @@ First review
      - If the number of records taken from A depends on all eight compares and drives a shift across 512 bits, the loop needs about 620 ps of logic against about 580 ps available at SS.
      - medium
      - Per-lane queues dealt round-robin with fixed lane pairing, so each lane's loop is one compare, one select and a local dequeue, followed by a pipelined bitonic half-merger.
-     - merge unit test, slice placement and layout (setup met at SS after routing, +15.6 ps)
+     - merge unit test, slice placement and layout (setup met at SS after routing, +15.6 ps); ``make group-slack`` in run 09: the merge's routed paths keep +30.5 ps at SS
    * - DR-13
      - A combinational ``ready`` from stop 3 back to stop 0 runs about 510 um (about 340 ps at SS), and a registered one without a skid buffer moves a beat every other cycle, about 2,000 results per 1,000 cycles against 3,800.
      - medium
      - A two-entry skid buffer at each stop.
-     - ``workload`` (3,968 results per 1,000 cycles), top layout (the chain's paths meet after routing; the only routed misses start at ``result_ready``)
+     - ``workload`` (3,968 results per 1,000 cycles); ``make group-slack`` in run 09: the chain's routed paths keep +35.6 ps at SS, the output buffer's +12.6 ps
    * - DR-14
      - An increment between the two 32-bit reads of a 48-bit counter returns a torn value.
      - low

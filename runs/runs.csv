@@ -26,3 +26,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 07_top_route,2026-12-22,dcu_top,route,-29.5,-58.4,11.1,0,0,275600.0,62963,"Routed slice views from the clock tree on. Misses start at result_ready into the output queue's clock-gate enable. North pins on M3 alone. Area is the die, 782.8 x 352.1 um."
 08_slice_signoff,2026-12-22,dcu_slice,sign-off,11.5,,12.7,,0,48205.0,80678,"Whole run: 26 passed; structure failed (lockup latches, test_mode, since allowed and passing) and record could not run. IR 0.43%, power 125.5 mW."
 07_top_route_clean,2026-12-22,dcu_top,route,-3.2,,12.4,0,0,275600.0,69334,"Clean build of the committed files, as CI makes it. Misses on stream data into u_slice3 and u_slice0. SLVT 3.3%. Area is the die."
+09_top_route_hold_only,2026-12-22,dcu_top,route,-3.0,-37.7,10.6,0,0,275600.0,69268,"Netlist with the register-port reset guard; chains end on clk. Hold repair alone on the routed wires padded the stream inputs into slice 2. Area is the die."
+09_top_route,2026-12-22,dcu_top,route,6.3,0.0,8.5,0,0,275600.0,69608,"Setup and hold repaired together on the routed wires with a 7 ps setup margin (3 ps: +4.1/+10.2, 10 ps: +10.2/+2.8). Area is the die."
+09_top_signoff,2026-12-22,dcu_top,sign-off,9.9,,1.1,,0,275600.0,69608,"Whole run on 09_top_route: every check that finished passed, slack 84 of 84 items in four modes. The capture-mode audit of constrained, exceptions and sdc hit the time-out at 60 minutes; run stopped. A second --only run without those three passed all it finished; ir, clocks, levels, goals, routing and record not judged."
