@@ -949,6 +949,27 @@ module dcu_tb;
         end
         wait_idle(20000, $sformatf("slice %0d alone", s));
       end
+
+      // Runs of one beat per stream keep the lanes busy only if each run starts merging in the
+      // cycle in which the one before it closes, so any lost cycle at a run boundary shows here.
+      for (int s = 0; s < 4; s++) begin
+        traffic.push_grouped_runs(s, slice_model[s].key_lo + 32'd16, 640, 1, 16);
+        wait_clk(400);
+        window_cycles = 0;
+        window_records = 0;
+        measuring = 1;
+        wait_clk(400);
+        measuring = 0;
+        if (traffic.queue[2 * s].size() == 0 || traffic.queue[2 * s + 1].size() == 0) begin
+          report_error($sformatf("slice %0d ran dry inside its short-run window", s));
+        end
+        records_rate = 1000.0 * window_records / window_cycles;
+        $display("slice %0d alone with runs of one beat: %0.1f records per 1,000 cycles", s, records_rate);
+        if (records_rate < 7600.0) begin
+          report_error($sformatf("slice %0d alone took %0.1f records per 1,000 cycles in runs of one beat, below 95%% of 8 lanes", s, records_rate));
+        end
+        wait_idle(20000, $sformatf("slice %0d with short runs", s));
+      end
     end
     $display("FIGURE cycles %0d", cycle);
     check_counters_exact();
