@@ -26,6 +26,11 @@ module dcu_tb;
   // core cycles. The margin covers the TAP's own latency around BIST_START.
   localparam int        BIST_MIN_CYCLES = 2400;
 
+  // A lone slice behind a stalled output fills its staging, its result FIFO and the output buffer
+  // before ready falls. With four-record groups each pair of A and B beats makes one row, so each
+  // stream takes at least 124 + 256 + 512 beats.
+  localparam int        FILL_MIN_BEATS  = 124 + 256 + 512;
+
   function automatic bit [9:0] key_lo_addr(int slice);
     return 10'h010 + 10'(4 * slice);
   endfunction
@@ -202,6 +207,7 @@ module dcu_tb;
   int       quiet_cycles [8];          // cycles since the stream last offered a beat
   int       enabled_cycles [4];        // cycles since software last enabled the slice
   longint   closed_cycle [8];          // cycle in which the stream's last beat was taken
+  int       accepted_beats [8];
   bit       control_in_flight = 0;
 
   bit       core_sync1 = 0;
@@ -310,6 +316,7 @@ module dcu_tb;
           report_error($sformatf("stream %0d accepted a beat while slice %0d was disabled and stopped", i, i/2));
         end
         slice_model[i/2].accept(i % 2, stream_data[i], stream_count[i], stream_last[i]);
+        accepted_beats[i]++;
         if (measuring) begin
           window_records += stream_last[i] ? ((stream_count[i] > 8) ? 8 : stream_count[i]) : 8;
         end
@@ -1335,6 +1342,40 @@ module dcu_tb;
     wait_idle(40000, "full buffers");
     check_counters_exact();
     check_status_idle();
+
+    // each slice alone behind a stalled output
+    for (int s = 0; s < 4; s++) fill_alone(s);
+    check_counters_exact();
+    check_status_idle();
+  endtask
+
+  task automatic fill_alone(int slice);
+    int low_cycles;
+    int waited;
+
+    result_stall = 1;
+    accepted_beats[2 * slice] = 0;
+    accepted_beats[2 * slice + 1] = 0;
+    traffic.push_grouped_runs(slice, slice_model[slice].key_lo + 32'd16, 9, 128, 4);
+
+    low_cycles = 0;
+    waited = 0;
+    while (low_cycles < 200 && waited < 4000) begin
+      @(posedge clk);
+      low_cycles = (stream_ready[2 * slice +: 2] == 0) ? low_cycles + 1 : 0;
+      waited++;
+    end
+    for (int i = 2 * slice; i < 2 * slice + 2; i++) begin
+      $display("stream %0d took %0d beats behind the stalled output", i, accepted_beats[i]);
+      if (low_cycles < 200) report_error($sformatf("stream %0d still ready after %0d cycles of stalled output", i, waited));
+      if (accepted_beats[i] < FILL_MIN_BEATS) begin
+        report_error($sformatf("stream %0d took %0d beats behind the stalled output, expected at least %0d",
+                               i, accepted_beats[i], FILL_MIN_BEATS));
+      end
+    end
+
+    result_stall = 0;
+    wait_idle(40000, $sformatf("slice %0d filled alone", slice));
   endtask
 
   // Runs of 20 keys from base on both streams of a slice, three beats each.
@@ -1931,6 +1972,7 @@ module dcu_tb;
       stream_budget[i] = -1;
       quiet_cycles[i] = 0;
       closed_cycle[i] = 0;
+      accepted_beats[i] = 0;
     end
     for (int s = 0; s < 4; s++) enabled_cycles[s] = 0;
     for (int s = 0; s < 4; s++) begin
