@@ -1058,6 +1058,30 @@ module dcu_tb;
 
     wait_idle(20000, "directed runs");
 
+    // The leading stream's lowest keys come first, so the first firing takes lead records from it
+    // and the rest from the other stream, whose second beat is held back. At lead 7 only queue 0
+    // of the held stream is empty, and every lane must wait for it.
+    for (int lagging = 0; lagging < 2; lagging++) begin
+      for (int lead = 1; lead < 8; lead++) begin
+        for (int s = 0; s < 4; s++) begin
+          bit [31:0] keys_lead [$];
+          bit [31:0] keys_lag [$];
+          bit [31:0] base;
+          base = slice_model[s].key_lo + 32'h100;
+          for (int i = 0; i < 16; i++) begin
+            keys_lead.push_back((i < lead) ? base + 32'(i) : base + 32'h80 + 32'(i));
+            keys_lag.push_back(base + 32'h40 + 32'(i));
+          end
+          stream_budget[2 * s + 1 - lagging] = 1;
+          traffic.push_keys(2 * s + lagging, keys_lead, 0);
+          traffic.push_keys(2 * s + 1 - lagging, keys_lag, 0);
+        end
+        wait_clk(60);
+        for (int i = 0; i < 8; i++) stream_budget[i] = -1;
+        wait_idle(4000, "one stream a record short");
+      end
+    end
+
     // wide keys, stream B lagging inside each run and then stream A
     for (int lagging = 0; lagging < 2; lagging++) begin
       for (int s = 0; s < 4; s++) begin
