@@ -8,7 +8,7 @@ Testbench runs are named by their ``+test=`` plusarg.
 The runs that exist are ``workload``, ``peak``, ``runs``, ``ranges``, ``order``, ``stalls`` (seeds 1 and 2), ``drain``, ``reset_core``, ``reset_reg``, ``reset_tap`` and ``tap_bist``.
 All of them pass, and each checks every output beat against the model and asserts that no handshake completes while its domain is in reset.
 Line and branch coverage pass at both levels.
-Mutant testing passes at the slice (26 of 30, 16 of 20 in control logic) and misses by one at the top (25 of 30, 17 of 20), as the bench record says.
+Mutant testing passes at both levels, with 27 of 30 drawn mutants caught and 17 of 20 in control logic, as run 10 records. The survivors that remain, and why no test reaches them, are listed there.
 
 Flow runs are named by their stage: the trial synthesis, the slice placement, the top placement with its trial global route, and the floorplan check.
 Both levels have since been routed (the slice and top layout records), and the slice has had a whole sign-off run.

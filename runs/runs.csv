@@ -29,3 +29,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 09_top_route_hold_only,2026-12-22,dcu_top,route,-3.0,-37.7,10.6,0,0,275600.0,69268,"Netlist with the register-port reset guard; chains end on clk. Hold repair alone on the routed wires padded the stream inputs into slice 2. Area is the die."
 09_top_route,2026-12-22,dcu_top,route,6.3,0.0,8.5,0,0,275600.0,69608,"Setup and hold repaired together on the routed wires with a 7 ps setup margin (3 ps: +4.1/+10.2, 10 ps: +10.2/+2.8). Area is the die."
 09_top_signoff,2026-12-22,dcu_top,sign-off,9.9,,1.1,,0,275600.0,69608,"Whole run on 09_top_route: every check that finished passed, slack 84 of 84 items in four modes. The capture-mode audit of constrained, exceptions and sdc hit the time-out at 60 minutes; run stopped. A second --only run without those three passed all it finished; ir, clocks, levels, goals, routing and record not judged."
+11_top_signoff,2026-12-23,dcu_top,sign-off,9.9,,1.1,,0,275600.0,69608,"Whole run on 09_top_route with --record: 26 passed; failed ir (VDD 2.65%, VSS 3.33% against 1.8%), clocks (port skew 48.8 ps at one lockup latch, SS) and levels (no passing whole run of the slice). A trial grid with M8 and M9 every 10 um gave 1.14% and 1.40%."
