@@ -32,3 +32,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.022]
+
+# OUTLINE
+# Fixed at RTL freeze: the slice's routed outline, 159.41 x 302.40 um, sized
+# from the synthesized netlist for the specification's 66% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 48300

@@ -98,3 +98,10 @@ min = 30400
 [[goal]]
 figure = "bench_results_per_kcycle"
 min = 3800
+
+# OUTLINE
+# Fixed at RTL freeze: the top's routed outline, 782.78 x 352.08 um (2.22:1),
+# four slices in a row with 9.94 um channels, the strip and the output-buffer column.
+[[goal]]
+figure = "die_area_um2"
+max = 276000
