@@ -202,6 +202,9 @@ endif
 include scripts/flat_timing.mk
 include scripts/netlist.mk
 
+# HAND-OFF VIEWS
+include scripts/handoff.mk
+
 # UNIT TESTS
 # The slice test takes the clock-gate cell from the kit's own model
 KIT_SEQ_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
