@@ -109,44 +109,46 @@ stage = "layout"
 reason = "The layout flow swaps in the scan flops and stitches the top's eight chains with their lockup latches after synthesis. The RTL ties the top's scan outputs low."
 
 # POWER
-# Each rail's bumps stand 50 um apart where its M9 and M8 straps cross. A bump
-# feeds its strap over a 16 um pad, given here as three points 8 um apart, as
-# the power grid script lists them.
+# Each rail's bumps stand on a 50 um lattice of its own, VSS 15 um east and
+# 25 um north of VDD. A bump feeds its M9 strap over a 16 um pad, given here
+# as three points 8 um apart. The tables are generated from the floorplan's
+# feed-point list by scripts/power_sources.py, which make checks.
 [power]
 sources.VDD = [
-  ["M9", 25, 25], ["M9", 25, 33], ["M9", 25, 67], ["M9", 25, 75], ["M9", 25, 83], ["M9", 25, 117], ["M9", 25, 125], ["M9", 25, 133], ["M9", 25, 167], ["M9", 25, 175], ["M9", 25, 183], ["M9", 25, 217], ["M9", 25, 225], ["M9", 25, 233], ["M9", 25, 267], ["M9", 25, 275], ["M9", 25, 283], ["M9", 25, 317], ["M9", 25, 325],
-  ["M9", 75, 25], ["M9", 75, 33], ["M9", 75, 67], ["M9", 75, 75], ["M9", 75, 83], ["M9", 75, 117], ["M9", 75, 125], ["M9", 75, 133], ["M9", 75, 167], ["M9", 75, 175], ["M9", 75, 183], ["M9", 75, 217], ["M9", 75, 225], ["M9", 75, 233], ["M9", 75, 267], ["M9", 75, 275], ["M9", 75, 283], ["M9", 75, 317], ["M9", 75, 325],
-  ["M9", 125, 25], ["M9", 125, 33], ["M9", 125, 67], ["M9", 125, 75], ["M9", 125, 83], ["M9", 125, 117], ["M9", 125, 125], ["M9", 125, 133], ["M9", 125, 167], ["M9", 125, 175], ["M9", 125, 183], ["M9", 125, 217], ["M9", 125, 225], ["M9", 125, 233], ["M9", 125, 267], ["M9", 125, 275], ["M9", 125, 283], ["M9", 125, 317], ["M9", 125, 325],
-  ["M9", 175, 25], ["M9", 175, 33], ["M9", 175, 67], ["M9", 175, 75], ["M9", 175, 83], ["M9", 175, 117], ["M9", 175, 125], ["M9", 175, 133], ["M9", 175, 167], ["M9", 175, 175], ["M9", 175, 183], ["M9", 175, 217], ["M9", 175, 225], ["M9", 175, 233], ["M9", 175, 267], ["M9", 175, 275], ["M9", 175, 283], ["M9", 175, 317], ["M9", 175, 325],
-  ["M9", 225, 25], ["M9", 225, 33], ["M9", 225, 67], ["M9", 225, 75], ["M9", 225, 83], ["M9", 225, 117], ["M9", 225, 125], ["M9", 225, 133], ["M9", 225, 167], ["M9", 225, 175], ["M9", 225, 183], ["M9", 225, 217], ["M9", 225, 225], ["M9", 225, 233], ["M9", 225, 267], ["M9", 225, 275], ["M9", 225, 283], ["M9", 225, 317], ["M9", 225, 325],
-  ["M9", 275, 25], ["M9", 275, 33], ["M9", 275, 67], ["M9", 275, 75], ["M9", 275, 83], ["M9", 275, 117], ["M9", 275, 125], ["M9", 275, 133], ["M9", 275, 167], ["M9", 275, 175], ["M9", 275, 183], ["M9", 275, 217], ["M9", 275, 225], ["M9", 275, 233], ["M9", 275, 267], ["M9", 275, 275], ["M9", 275, 283], ["M9", 275, 317], ["M9", 275, 325],
-  ["M9", 325, 25], ["M9", 325, 33], ["M9", 325, 67], ["M9", 325, 75], ["M9", 325, 83], ["M9", 325, 117], ["M9", 325, 125], ["M9", 325, 133], ["M9", 325, 167], ["M9", 325, 175], ["M9", 325, 183], ["M9", 325, 217], ["M9", 325, 225], ["M9", 325, 233], ["M9", 325, 267], ["M9", 325, 275], ["M9", 325, 283], ["M9", 325, 317], ["M9", 325, 325],
-  ["M9", 375, 25], ["M9", 375, 33], ["M9", 375, 67], ["M9", 375, 75], ["M9", 375, 83], ["M9", 375, 117], ["M9", 375, 125], ["M9", 375, 133], ["M9", 375, 167], ["M9", 375, 175], ["M9", 375, 183], ["M9", 375, 217], ["M9", 375, 225], ["M9", 375, 233], ["M9", 375, 267], ["M9", 375, 275], ["M9", 375, 283], ["M9", 375, 317], ["M9", 375, 325],
-  ["M9", 425, 25], ["M9", 425, 33], ["M9", 425, 67], ["M9", 425, 75], ["M9", 425, 83], ["M9", 425, 117], ["M9", 425, 125], ["M9", 425, 133], ["M9", 425, 167], ["M9", 425, 175], ["M9", 425, 183], ["M9", 425, 217], ["M9", 425, 225], ["M9", 425, 233], ["M9", 425, 267], ["M9", 425, 275], ["M9", 425, 283], ["M9", 425, 317], ["M9", 425, 325],
-  ["M9", 475, 25], ["M9", 475, 33], ["M9", 475, 67], ["M9", 475, 75], ["M9", 475, 83], ["M9", 475, 117], ["M9", 475, 125], ["M9", 475, 133], ["M9", 475, 167], ["M9", 475, 175], ["M9", 475, 183], ["M9", 475, 217], ["M9", 475, 225], ["M9", 475, 233], ["M9", 475, 267], ["M9", 475, 275], ["M9", 475, 283], ["M9", 475, 317], ["M9", 475, 325],
-  ["M9", 525, 25], ["M9", 525, 33], ["M9", 525, 67], ["M9", 525, 75], ["M9", 525, 83], ["M9", 525, 117], ["M9", 525, 125], ["M9", 525, 133], ["M9", 525, 167], ["M9", 525, 175], ["M9", 525, 183], ["M9", 525, 217], ["M9", 525, 225], ["M9", 525, 233], ["M9", 525, 267], ["M9", 525, 275], ["M9", 525, 283], ["M9", 525, 317], ["M9", 525, 325],
-  ["M9", 575, 25], ["M9", 575, 33], ["M9", 575, 67], ["M9", 575, 75], ["M9", 575, 83], ["M9", 575, 117], ["M9", 575, 125], ["M9", 575, 133], ["M9", 575, 167], ["M9", 575, 175], ["M9", 575, 183], ["M9", 575, 217], ["M9", 575, 225], ["M9", 575, 233], ["M9", 575, 267], ["M9", 575, 275], ["M9", 575, 283], ["M9", 575, 317], ["M9", 575, 325],
-  ["M9", 625, 25], ["M9", 625, 33], ["M9", 625, 67], ["M9", 625, 75], ["M9", 625, 83], ["M9", 625, 117], ["M9", 625, 125], ["M9", 625, 133], ["M9", 625, 167], ["M9", 625, 175], ["M9", 625, 183], ["M9", 625, 217], ["M9", 625, 225], ["M9", 625, 233], ["M9", 625, 267], ["M9", 625, 275], ["M9", 625, 283], ["M9", 625, 317], ["M9", 625, 325],
-  ["M9", 675, 25], ["M9", 675, 33], ["M9", 675, 67], ["M9", 675, 75], ["M9", 675, 83], ["M9", 675, 117], ["M9", 675, 125], ["M9", 675, 133], ["M9", 675, 167], ["M9", 675, 175], ["M9", 675, 183], ["M9", 675, 217], ["M9", 675, 225], ["M9", 675, 233], ["M9", 675, 267], ["M9", 675, 275], ["M9", 675, 283], ["M9", 675, 317], ["M9", 675, 325],
-  ["M9", 725, 25], ["M9", 725, 33], ["M9", 725, 67], ["M9", 725, 75], ["M9", 725, 83], ["M9", 725, 117], ["M9", 725, 125], ["M9", 725, 133], ["M9", 725, 167], ["M9", 725, 175], ["M9", 725, 183], ["M9", 725, 217], ["M9", 725, 225], ["M9", 725, 233], ["M9", 725, 267], ["M9", 725, 275], ["M9", 725, 283], ["M9", 725, 317], ["M9", 725, 325],
-  ["M9", 775, 25], ["M9", 775, 33], ["M9", 775, 67], ["M9", 775, 75], ["M9", 775, 83], ["M9", 775, 117], ["M9", 775, 125], ["M9", 775, 133], ["M9", 775, 167], ["M9", 775, 175], ["M9", 775, 183], ["M9", 775, 217], ["M9", 775, 225], ["M9", 775, 233], ["M9", 775, 267], ["M9", 775, 275], ["M9", 775, 283], ["M9", 775, 317], ["M9", 775, 325],
+  ["M9", 8, 5.5], ["M9", 8, 13.5], ["M9", 8, 21.5], ["M9", 8, 55.5], ["M9", 8, 63.5], ["M9", 8, 71.5], ["M9", 8, 105.5], ["M9", 8, 113.5], ["M9", 8, 121.5], ["M9", 8, 155.5], ["M9", 8, 163.5], ["M9", 8, 171.5], ["M9", 8, 205.5], ["M9", 8, 213.5], ["M9", 8, 221.5], ["M9", 8, 255.5], ["M9", 8, 263.5], ["M9", 8, 271.5], ["M9", 8, 305.5], ["M9", 8, 313.5], ["M9", 8, 321.5],
+  ["M9", 58, 5.5], ["M9", 58, 13.5], ["M9", 58, 21.5], ["M9", 58, 55.5], ["M9", 58, 63.5], ["M9", 58, 71.5], ["M9", 58, 105.5], ["M9", 58, 113.5], ["M9", 58, 121.5], ["M9", 58, 155.5], ["M9", 58, 163.5], ["M9", 58, 171.5], ["M9", 58, 205.5], ["M9", 58, 213.5], ["M9", 58, 221.5], ["M9", 58, 255.5], ["M9", 58, 263.5], ["M9", 58, 271.5], ["M9", 58, 305.5], ["M9", 58, 313.5], ["M9", 58, 321.5],
+  ["M9", 108, 5.5], ["M9", 108, 13.5], ["M9", 108, 21.5], ["M9", 108, 55.5], ["M9", 108, 63.5], ["M9", 108, 71.5], ["M9", 108, 105.5], ["M9", 108, 113.5], ["M9", 108, 121.5], ["M9", 108, 155.5], ["M9", 108, 163.5], ["M9", 108, 171.5], ["M9", 108, 205.5], ["M9", 108, 213.5], ["M9", 108, 221.5], ["M9", 108, 255.5], ["M9", 108, 263.5], ["M9", 108, 271.5], ["M9", 108, 305.5], ["M9", 108, 313.5], ["M9", 108, 321.5],
+  ["M9", 158, 5.5], ["M9", 158, 13.5], ["M9", 158, 21.5], ["M9", 158, 55.5], ["M9", 158, 63.5], ["M9", 158, 71.5], ["M9", 158, 105.5], ["M9", 158, 113.5], ["M9", 158, 121.5], ["M9", 158, 155.5], ["M9", 158, 163.5], ["M9", 158, 171.5], ["M9", 158, 205.5], ["M9", 158, 213.5], ["M9", 158, 221.5], ["M9", 158, 255.5], ["M9", 158, 263.5], ["M9", 158, 271.5], ["M9", 158, 305.5], ["M9", 158, 313.5], ["M9", 158, 321.5],
+  ["M9", 208, 5.5], ["M9", 208, 13.5], ["M9", 208, 21.5], ["M9", 208, 55.5], ["M9", 208, 63.5], ["M9", 208, 71.5], ["M9", 208, 105.5], ["M9", 208, 113.5], ["M9", 208, 121.5], ["M9", 208, 155.5], ["M9", 208, 163.5], ["M9", 208, 171.5], ["M9", 208, 205.5], ["M9", 208, 213.5], ["M9", 208, 221.5], ["M9", 208, 255.5], ["M9", 208, 263.5], ["M9", 208, 271.5], ["M9", 208, 305.5], ["M9", 208, 313.5], ["M9", 208, 321.5],
+  ["M9", 258, 5.5], ["M9", 258, 13.5], ["M9", 258, 21.5], ["M9", 258, 55.5], ["M9", 258, 63.5], ["M9", 258, 71.5], ["M9", 258, 105.5], ["M9", 258, 113.5], ["M9", 258, 121.5], ["M9", 258, 155.5], ["M9", 258, 163.5], ["M9", 258, 171.5], ["M9", 258, 205.5], ["M9", 258, 213.5], ["M9", 258, 221.5], ["M9", 258, 255.5], ["M9", 258, 263.5], ["M9", 258, 271.5], ["M9", 258, 305.5], ["M9", 258, 313.5], ["M9", 258, 321.5],
+  ["M9", 308, 5.5], ["M9", 308, 13.5], ["M9", 308, 21.5], ["M9", 308, 55.5], ["M9", 308, 63.5], ["M9", 308, 71.5], ["M9", 308, 105.5], ["M9", 308, 113.5], ["M9", 308, 121.5], ["M9", 308, 155.5], ["M9", 308, 163.5], ["M9", 308, 171.5], ["M9", 308, 205.5], ["M9", 308, 213.5], ["M9", 308, 221.5], ["M9", 308, 255.5], ["M9", 308, 263.5], ["M9", 308, 271.5], ["M9", 308, 305.5], ["M9", 308, 313.5], ["M9", 308, 321.5],
+  ["M9", 358, 5.5], ["M9", 358, 13.5], ["M9", 358, 21.5], ["M9", 358, 55.5], ["M9", 358, 63.5], ["M9", 358, 71.5], ["M9", 358, 105.5], ["M9", 358, 113.5], ["M9", 358, 121.5], ["M9", 358, 155.5], ["M9", 358, 163.5], ["M9", 358, 171.5], ["M9", 358, 205.5], ["M9", 358, 213.5], ["M9", 358, 221.5], ["M9", 358, 255.5], ["M9", 358, 263.5], ["M9", 358, 271.5], ["M9", 358, 305.5], ["M9", 358, 313.5], ["M9", 358, 321.5],
+  ["M9", 408, 5.5], ["M9", 408, 13.5], ["M9", 408, 21.5], ["M9", 408, 55.5], ["M9", 408, 63.5], ["M9", 408, 71.5], ["M9", 408, 105.5], ["M9", 408, 113.5], ["M9", 408, 121.5], ["M9", 408, 155.5], ["M9", 408, 163.5], ["M9", 408, 171.5], ["M9", 408, 205.5], ["M9", 408, 213.5], ["M9", 408, 221.5], ["M9", 408, 255.5], ["M9", 408, 263.5], ["M9", 408, 271.5], ["M9", 408, 305.5], ["M9", 408, 313.5], ["M9", 408, 321.5],
+  ["M9", 458, 5.5], ["M9", 458, 13.5], ["M9", 458, 21.5], ["M9", 458, 55.5], ["M9", 458, 63.5], ["M9", 458, 71.5], ["M9", 458, 105.5], ["M9", 458, 113.5], ["M9", 458, 121.5], ["M9", 458, 155.5], ["M9", 458, 163.5], ["M9", 458, 171.5], ["M9", 458, 205.5], ["M9", 458, 213.5], ["M9", 458, 221.5], ["M9", 458, 255.5], ["M9", 458, 263.5], ["M9", 458, 271.5], ["M9", 458, 305.5], ["M9", 458, 313.5], ["M9", 458, 321.5],
+  ["M9", 508, 5.5], ["M9", 508, 13.5], ["M9", 508, 21.5], ["M9", 508, 55.5], ["M9", 508, 63.5], ["M9", 508, 71.5], ["M9", 508, 105.5], ["M9", 508, 113.5], ["M9", 508, 121.5], ["M9", 508, 155.5], ["M9", 508, 163.5], ["M9", 508, 171.5], ["M9", 508, 205.5], ["M9", 508, 213.5], ["M9", 508, 221.5], ["M9", 508, 255.5], ["M9", 508, 263.5], ["M9", 508, 271.5], ["M9", 508, 305.5], ["M9", 508, 313.5], ["M9", 508, 321.5],
+  ["M9", 558, 5.5], ["M9", 558, 13.5], ["M9", 558, 21.5], ["M9", 558, 55.5], ["M9", 558, 63.5], ["M9", 558, 71.5], ["M9", 558, 105.5], ["M9", 558, 113.5], ["M9", 558, 121.5], ["M9", 558, 155.5], ["M9", 558, 163.5], ["M9", 558, 171.5], ["M9", 558, 205.5], ["M9", 558, 213.5], ["M9", 558, 221.5], ["M9", 558, 255.5], ["M9", 558, 263.5], ["M9", 558, 271.5], ["M9", 558, 305.5], ["M9", 558, 313.5], ["M9", 558, 321.5],
+  ["M9", 608, 5.5], ["M9", 608, 13.5], ["M9", 608, 21.5], ["M9", 608, 55.5], ["M9", 608, 63.5], ["M9", 608, 71.5], ["M9", 608, 105.5], ["M9", 608, 113.5], ["M9", 608, 121.5], ["M9", 608, 155.5], ["M9", 608, 163.5], ["M9", 608, 171.5], ["M9", 608, 205.5], ["M9", 608, 213.5], ["M9", 608, 221.5], ["M9", 608, 255.5], ["M9", 608, 263.5], ["M9", 608, 271.5], ["M9", 608, 305.5], ["M9", 608, 313.5], ["M9", 608, 321.5],
+  ["M9", 658, 5.5], ["M9", 658, 13.5], ["M9", 658, 21.5], ["M9", 658, 55.5], ["M9", 658, 63.5], ["M9", 658, 71.5], ["M9", 658, 105.5], ["M9", 658, 113.5], ["M9", 658, 121.5], ["M9", 658, 155.5], ["M9", 658, 163.5], ["M9", 658, 171.5], ["M9", 658, 205.5], ["M9", 658, 213.5], ["M9", 658, 221.5], ["M9", 658, 255.5], ["M9", 658, 263.5], ["M9", 658, 271.5], ["M9", 658, 305.5], ["M9", 658, 313.5], ["M9", 658, 321.5],
+  ["M9", 708, 5.5], ["M9", 708, 13.5], ["M9", 708, 21.5], ["M9", 708, 55.5], ["M9", 708, 63.5], ["M9", 708, 71.5], ["M9", 708, 105.5], ["M9", 708, 113.5], ["M9", 708, 121.5], ["M9", 708, 155.5], ["M9", 708, 163.5], ["M9", 708, 171.5], ["M9", 708, 205.5], ["M9", 708, 213.5], ["M9", 708, 221.5], ["M9", 708, 255.5], ["M9", 708, 263.5], ["M9", 708, 271.5], ["M9", 708, 305.5], ["M9", 708, 313.5], ["M9", 708, 321.5],
+  ["M9", 758, 5.5], ["M9", 758, 13.5], ["M9", 758, 21.5], ["M9", 758, 55.5], ["M9", 758, 63.5], ["M9", 758, 71.5], ["M9", 758, 105.5], ["M9", 758, 113.5], ["M9", 758, 121.5], ["M9", 758, 155.5], ["M9", 758, 163.5], ["M9", 758, 171.5], ["M9", 758, 205.5], ["M9", 758, 213.5], ["M9", 758, 221.5], ["M9", 758, 255.5], ["M9", 758, 263.5], ["M9", 758, 271.5], ["M9", 758, 305.5], ["M9", 758, 313.5], ["M9", 758, 321.5]
 ]
 sources.VSS = [
-  ["M9", 50, 50], ["M9", 50, 58], ["M9", 50, 92], ["M9", 50, 100], ["M9", 50, 108], ["M9", 50, 142], ["M9", 50, 150], ["M9", 50, 158], ["M9", 50, 192], ["M9", 50, 200], ["M9", 50, 208], ["M9", 50, 242], ["M9", 50, 250], ["M9", 50, 258], ["M9", 50, 292], ["M9", 50, 300],
-  ["M9", 100, 50], ["M9", 100, 58], ["M9", 100, 92], ["M9", 100, 100], ["M9", 100, 108], ["M9", 100, 142], ["M9", 100, 150], ["M9", 100, 158], ["M9", 100, 192], ["M9", 100, 200], ["M9", 100, 208], ["M9", 100, 242], ["M9", 100, 250], ["M9", 100, 258], ["M9", 100, 292], ["M9", 100, 300],
-  ["M9", 150, 50], ["M9", 150, 58], ["M9", 150, 92], ["M9", 150, 100], ["M9", 150, 108], ["M9", 150, 142], ["M9", 150, 150], ["M9", 150, 158], ["M9", 150, 192], ["M9", 150, 200], ["M9", 150, 208], ["M9", 150, 242], ["M9", 150, 250], ["M9", 150, 258], ["M9", 150, 292], ["M9", 150, 300],
-  ["M9", 200, 50], ["M9", 200, 58], ["M9", 200, 92], ["M9", 200, 100], ["M9", 200, 108], ["M9", 200, 142], ["M9", 200, 150], ["M9", 200, 158], ["M9", 200, 192], ["M9", 200, 200], ["M9", 200, 208], ["M9", 200, 242], ["M9", 200, 250], ["M9", 200, 258], ["M9", 200, 292], ["M9", 200, 300],
-  ["M9", 250, 50], ["M9", 250, 58], ["M9", 250, 92], ["M9", 250, 100], ["M9", 250, 108], ["M9", 250, 142], ["M9", 250, 150], ["M9", 250, 158], ["M9", 250, 192], ["M9", 250, 200], ["M9", 250, 208], ["M9", 250, 242], ["M9", 250, 250], ["M9", 250, 258], ["M9", 250, 292], ["M9", 250, 300],
-  ["M9", 300, 50], ["M9", 300, 58], ["M9", 300, 92], ["M9", 300, 100], ["M9", 300, 108], ["M9", 300, 142], ["M9", 300, 150], ["M9", 300, 158], ["M9", 300, 192], ["M9", 300, 200], ["M9", 300, 208], ["M9", 300, 242], ["M9", 300, 250], ["M9", 300, 258], ["M9", 300, 292], ["M9", 300, 300],
-  ["M9", 350, 50], ["M9", 350, 58], ["M9", 350, 92], ["M9", 350, 100], ["M9", 350, 108], ["M9", 350, 142], ["M9", 350, 150], ["M9", 350, 158], ["M9", 350, 192], ["M9", 350, 200], ["M9", 350, 208], ["M9", 350, 242], ["M9", 350, 250], ["M9", 350, 258], ["M9", 350, 292], ["M9", 350, 300],
-  ["M9", 400, 50], ["M9", 400, 58], ["M9", 400, 92], ["M9", 400, 100], ["M9", 400, 108], ["M9", 400, 142], ["M9", 400, 150], ["M9", 400, 158], ["M9", 400, 192], ["M9", 400, 200], ["M9", 400, 208], ["M9", 400, 242], ["M9", 400, 250], ["M9", 400, 258], ["M9", 400, 292], ["M9", 400, 300],
-  ["M9", 450, 50], ["M9", 450, 58], ["M9", 450, 92], ["M9", 450, 100], ["M9", 450, 108], ["M9", 450, 142], ["M9", 450, 150], ["M9", 450, 158], ["M9", 450, 192], ["M9", 450, 200], ["M9", 450, 208], ["M9", 450, 242], ["M9", 450, 250], ["M9", 450, 258], ["M9", 450, 292], ["M9", 450, 300],
-  ["M9", 500, 50], ["M9", 500, 58], ["M9", 500, 92], ["M9", 500, 100], ["M9", 500, 108], ["M9", 500, 142], ["M9", 500, 150], ["M9", 500, 158], ["M9", 500, 192], ["M9", 500, 200], ["M9", 500, 208], ["M9", 500, 242], ["M9", 500, 250], ["M9", 500, 258], ["M9", 500, 292], ["M9", 500, 300],
-  ["M9", 550, 50], ["M9", 550, 58], ["M9", 550, 92], ["M9", 550, 100], ["M9", 550, 108], ["M9", 550, 142], ["M9", 550, 150], ["M9", 550, 158], ["M9", 550, 192], ["M9", 550, 200], ["M9", 550, 208], ["M9", 550, 242], ["M9", 550, 250], ["M9", 550, 258], ["M9", 550, 292], ["M9", 550, 300],
-  ["M9", 600, 50], ["M9", 600, 58], ["M9", 600, 92], ["M9", 600, 100], ["M9", 600, 108], ["M9", 600, 142], ["M9", 600, 150], ["M9", 600, 158], ["M9", 600, 192], ["M9", 600, 200], ["M9", 600, 208], ["M9", 600, 242], ["M9", 600, 250], ["M9", 600, 258], ["M9", 600, 292], ["M9", 600, 300],
-  ["M9", 650, 50], ["M9", 650, 58], ["M9", 650, 92], ["M9", 650, 100], ["M9", 650, 108], ["M9", 650, 142], ["M9", 650, 150], ["M9", 650, 158], ["M9", 650, 192], ["M9", 650, 200], ["M9", 650, 208], ["M9", 650, 242], ["M9", 650, 250], ["M9", 650, 258], ["M9", 650, 292], ["M9", 650, 300],
-  ["M9", 700, 50], ["M9", 700, 58], ["M9", 700, 92], ["M9", 700, 100], ["M9", 700, 108], ["M9", 700, 142], ["M9", 700, 150], ["M9", 700, 158], ["M9", 700, 192], ["M9", 700, 200], ["M9", 700, 208], ["M9", 700, 242], ["M9", 700, 250], ["M9", 700, 258], ["M9", 700, 292], ["M9", 700, 300],
-  ["M9", 750, 50], ["M9", 750, 58], ["M9", 750, 92], ["M9", 750, 100], ["M9", 750, 108], ["M9", 750, 142], ["M9", 750, 150], ["M9", 750, 158], ["M9", 750, 192], ["M9", 750, 200], ["M9", 750, 208], ["M9", 750, 242], ["M9", 750, 250], ["M9", 750, 258], ["M9", 750, 292], ["M9", 750, 300],
+  ["M9", 23, 30.5], ["M9", 23, 38.5], ["M9", 23, 46.5], ["M9", 23, 80.5], ["M9", 23, 88.5], ["M9", 23, 96.5], ["M9", 23, 130.5], ["M9", 23, 138.5], ["M9", 23, 146.5], ["M9", 23, 180.5], ["M9", 23, 188.5], ["M9", 23, 196.5], ["M9", 23, 230.5], ["M9", 23, 238.5], ["M9", 23, 246.5], ["M9", 23, 280.5], ["M9", 23, 288.5], ["M9", 23, 296.5], ["M9", 23, 330.5], ["M9", 23, 338.5], ["M9", 23, 346.5],
+  ["M9", 73, 30.5], ["M9", 73, 38.5], ["M9", 73, 46.5], ["M9", 73, 80.5], ["M9", 73, 88.5], ["M9", 73, 96.5], ["M9", 73, 130.5], ["M9", 73, 138.5], ["M9", 73, 146.5], ["M9", 73, 180.5], ["M9", 73, 188.5], ["M9", 73, 196.5], ["M9", 73, 230.5], ["M9", 73, 238.5], ["M9", 73, 246.5], ["M9", 73, 280.5], ["M9", 73, 288.5], ["M9", 73, 296.5], ["M9", 73, 330.5], ["M9", 73, 338.5], ["M9", 73, 346.5],
+  ["M9", 123, 30.5], ["M9", 123, 38.5], ["M9", 123, 46.5], ["M9", 123, 80.5], ["M9", 123, 88.5], ["M9", 123, 96.5], ["M9", 123, 130.5], ["M9", 123, 138.5], ["M9", 123, 146.5], ["M9", 123, 180.5], ["M9", 123, 188.5], ["M9", 123, 196.5], ["M9", 123, 230.5], ["M9", 123, 238.5], ["M9", 123, 246.5], ["M9", 123, 280.5], ["M9", 123, 288.5], ["M9", 123, 296.5], ["M9", 123, 330.5], ["M9", 123, 338.5], ["M9", 123, 346.5],
+  ["M9", 173, 30.5], ["M9", 173, 38.5], ["M9", 173, 46.5], ["M9", 173, 80.5], ["M9", 173, 88.5], ["M9", 173, 96.5], ["M9", 173, 130.5], ["M9", 173, 138.5], ["M9", 173, 146.5], ["M9", 173, 180.5], ["M9", 173, 188.5], ["M9", 173, 196.5], ["M9", 173, 230.5], ["M9", 173, 238.5], ["M9", 173, 246.5], ["M9", 173, 280.5], ["M9", 173, 288.5], ["M9", 173, 296.5], ["M9", 173, 330.5], ["M9", 173, 338.5], ["M9", 173, 346.5],
+  ["M9", 223, 30.5], ["M9", 223, 38.5], ["M9", 223, 46.5], ["M9", 223, 80.5], ["M9", 223, 88.5], ["M9", 223, 96.5], ["M9", 223, 130.5], ["M9", 223, 138.5], ["M9", 223, 146.5], ["M9", 223, 180.5], ["M9", 223, 188.5], ["M9", 223, 196.5], ["M9", 223, 230.5], ["M9", 223, 238.5], ["M9", 223, 246.5], ["M9", 223, 280.5], ["M9", 223, 288.5], ["M9", 223, 296.5], ["M9", 223, 330.5], ["M9", 223, 338.5], ["M9", 223, 346.5],
+  ["M9", 273, 30.5], ["M9", 273, 38.5], ["M9", 273, 46.5], ["M9", 273, 80.5], ["M9", 273, 88.5], ["M9", 273, 96.5], ["M9", 273, 130.5], ["M9", 273, 138.5], ["M9", 273, 146.5], ["M9", 273, 180.5], ["M9", 273, 188.5], ["M9", 273, 196.5], ["M9", 273, 230.5], ["M9", 273, 238.5], ["M9", 273, 246.5], ["M9", 273, 280.5], ["M9", 273, 288.5], ["M9", 273, 296.5], ["M9", 273, 330.5], ["M9", 273, 338.5], ["M9", 273, 346.5],
+  ["M9", 323, 30.5], ["M9", 323, 38.5], ["M9", 323, 46.5], ["M9", 323, 80.5], ["M9", 323, 88.5], ["M9", 323, 96.5], ["M9", 323, 130.5], ["M9", 323, 138.5], ["M9", 323, 146.5], ["M9", 323, 180.5], ["M9", 323, 188.5], ["M9", 323, 196.5], ["M9", 323, 230.5], ["M9", 323, 238.5], ["M9", 323, 246.5], ["M9", 323, 280.5], ["M9", 323, 288.5], ["M9", 323, 296.5], ["M9", 323, 330.5], ["M9", 323, 338.5], ["M9", 323, 346.5],
+  ["M9", 373, 30.5], ["M9", 373, 38.5], ["M9", 373, 46.5], ["M9", 373, 80.5], ["M9", 373, 88.5], ["M9", 373, 96.5], ["M9", 373, 130.5], ["M9", 373, 138.5], ["M9", 373, 146.5], ["M9", 373, 180.5], ["M9", 373, 188.5], ["M9", 373, 196.5], ["M9", 373, 230.5], ["M9", 373, 238.5], ["M9", 373, 246.5], ["M9", 373, 280.5], ["M9", 373, 288.5], ["M9", 373, 296.5], ["M9", 373, 330.5], ["M9", 373, 338.5], ["M9", 373, 346.5],
+  ["M9", 423, 30.5], ["M9", 423, 38.5], ["M9", 423, 46.5], ["M9", 423, 80.5], ["M9", 423, 88.5], ["M9", 423, 96.5], ["M9", 423, 130.5], ["M9", 423, 138.5], ["M9", 423, 146.5], ["M9", 423, 180.5], ["M9", 423, 188.5], ["M9", 423, 196.5], ["M9", 423, 230.5], ["M9", 423, 238.5], ["M9", 423, 246.5], ["M9", 423, 280.5], ["M9", 423, 288.5], ["M9", 423, 296.5], ["M9", 423, 330.5], ["M9", 423, 338.5], ["M9", 423, 346.5],
+  ["M9", 473, 30.5], ["M9", 473, 38.5], ["M9", 473, 46.5], ["M9", 473, 80.5], ["M9", 473, 88.5], ["M9", 473, 96.5], ["M9", 473, 130.5], ["M9", 473, 138.5], ["M9", 473, 146.5], ["M9", 473, 180.5], ["M9", 473, 188.5], ["M9", 473, 196.5], ["M9", 473, 230.5], ["M9", 473, 238.5], ["M9", 473, 246.5], ["M9", 473, 280.5], ["M9", 473, 288.5], ["M9", 473, 296.5], ["M9", 473, 330.5], ["M9", 473, 338.5], ["M9", 473, 346.5],
+  ["M9", 523, 30.5], ["M9", 523, 38.5], ["M9", 523, 46.5], ["M9", 523, 80.5], ["M9", 523, 88.5], ["M9", 523, 96.5], ["M9", 523, 130.5], ["M9", 523, 138.5], ["M9", 523, 146.5], ["M9", 523, 180.5], ["M9", 523, 188.5], ["M9", 523, 196.5], ["M9", 523, 230.5], ["M9", 523, 238.5], ["M9", 523, 246.5], ["M9", 523, 280.5], ["M9", 523, 288.5], ["M9", 523, 296.5], ["M9", 523, 330.5], ["M9", 523, 338.5], ["M9", 523, 346.5],
+  ["M9", 573, 30.5], ["M9", 573, 38.5], ["M9", 573, 46.5], ["M9", 573, 80.5], ["M9", 573, 88.5], ["M9", 573, 96.5], ["M9", 573, 130.5], ["M9", 573, 138.5], ["M9", 573, 146.5], ["M9", 573, 180.5], ["M9", 573, 188.5], ["M9", 573, 196.5], ["M9", 573, 230.5], ["M9", 573, 238.5], ["M9", 573, 246.5], ["M9", 573, 280.5], ["M9", 573, 288.5], ["M9", 573, 296.5], ["M9", 573, 330.5], ["M9", 573, 338.5], ["M9", 573, 346.5],
+  ["M9", 623, 30.5], ["M9", 623, 38.5], ["M9", 623, 46.5], ["M9", 623, 80.5], ["M9", 623, 88.5], ["M9", 623, 96.5], ["M9", 623, 130.5], ["M9", 623, 138.5], ["M9", 623, 146.5], ["M9", 623, 180.5], ["M9", 623, 188.5], ["M9", 623, 196.5], ["M9", 623, 230.5], ["M9", 623, 238.5], ["M9", 623, 246.5], ["M9", 623, 280.5], ["M9", 623, 288.5], ["M9", 623, 296.5], ["M9", 623, 330.5], ["M9", 623, 338.5], ["M9", 623, 346.5],
+  ["M9", 673, 30.5], ["M9", 673, 38.5], ["M9", 673, 46.5], ["M9", 673, 80.5], ["M9", 673, 88.5], ["M9", 673, 96.5], ["M9", 673, 130.5], ["M9", 673, 138.5], ["M9", 673, 146.5], ["M9", 673, 180.5], ["M9", 673, 188.5], ["M9", 673, 196.5], ["M9", 673, 230.5], ["M9", 673, 238.5], ["M9", 673, 246.5], ["M9", 673, 280.5], ["M9", 673, 288.5], ["M9", 673, 296.5], ["M9", 673, 330.5], ["M9", 673, 338.5], ["M9", 673, 346.5],
+  ["M9", 723, 30.5], ["M9", 723, 38.5], ["M9", 723, 46.5], ["M9", 723, 80.5], ["M9", 723, 88.5], ["M9", 723, 96.5], ["M9", 723, 130.5], ["M9", 723, 138.5], ["M9", 723, 146.5], ["M9", 723, 180.5], ["M9", 723, 188.5], ["M9", 723, 196.5], ["M9", 723, 230.5], ["M9", 723, 238.5], ["M9", 723, 246.5], ["M9", 723, 280.5], ["M9", 723, 288.5], ["M9", 723, 296.5], ["M9", 723, 330.5], ["M9", 723, 338.5], ["M9", 723, 346.5],
+  ["M9", 773, 30.5], ["M9", 773, 38.5], ["M9", 773, 46.5], ["M9", 773, 80.5], ["M9", 773, 88.5], ["M9", 773, 96.5], ["M9", 773, 130.5], ["M9", 773, 138.5], ["M9", 773, 146.5], ["M9", 773, 180.5], ["M9", 773, 188.5], ["M9", 773, 196.5], ["M9", 773, 230.5], ["M9", 773, 238.5], ["M9", 773, 246.5], ["M9", 773, 280.5], ["M9", 773, 288.5], ["M9", 773, 296.5], ["M9", 773, 330.5], ["M9", 773, 338.5], ["M9", 773, 346.5]
 ]
 
 # FILES

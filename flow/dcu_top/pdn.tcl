@@ -6,7 +6,9 @@ set_voltage_domain -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 with M5 and M6 straps where the top's own cells stand,
 # as in the slices. M7 runs over everything and lands on the slices' M6 pins,
-# and the M8 and M9 mesh under the bumps feeds it.
+# and the M8 and M9 mesh under the bumps feeds it. That mesh is five times
+# denser than the bumps, because the output buffer's SRAMs draw most of the
+# top's current at the east end and M7 alone dropped too much on the way.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -15,10 +17,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 lassign $m7_strap m7_width m7_pitch
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
   -pitch $m7_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width $upper_strap -spacing [expr {$bump_pitch / 2 - $upper_strap}] \
-  -pitch $bump_pitch -offset [expr {$bump_pitch / 2}] -starts_with POWER
-add_pdn_stripe -grid core -layer M9 -width $upper_strap -spacing [expr {$bump_pitch / 2 - $upper_strap}] \
-  -pitch $bump_pitch -offset [expr {$bump_pitch / 2}] -starts_with POWER
+lassign $bump_origin bump_x bump_y
+add_pdn_stripe -grid core -layer M8 -width $upper_strap -spacing [expr {$upper_pitch / 2 - $upper_strap}] \
+  -pitch $upper_pitch -offset [expr {fmod($bump_y, $upper_pitch)}] -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width $upper_strap -spacing [expr {$upper_pitch / 2 - $upper_strap}] \
+  -pitch $upper_pitch -offset [expr {fmod($bump_x, $upper_pitch)}] -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -44,8 +47,8 @@ add_pdn_connect -grid sram -layers {M4 M5}
 pdngen
 
 # BUMPS
-# A bump of each rail stands wherever that rail's M9 and M8 straps cross, so
-# each rail's bumps lie 50 um apart, with the other rail's halfway between.
+# A bump of each rail stands on every fifth crossing of that rail's M9 and M8
+# straps, on its own 50 um lattice.
 # A bump feeds its strap over a 16 um pad, which sign-off sees as three feed
 # points 8 um apart on the strap.
 set block [ord::get_db_block]
@@ -54,7 +57,15 @@ set bumps [open $out_dir/reports/bumps.txt w]
 set sources [open $out_dir/reports/power_sources.txt w]
 puts $bumps "# net layer x y (um)"
 puts $sources "# net layer x y (um)"
+proc on_bump_lattice {position phase pitch} {
+  set remainder [expr {fmod($position - $phase + $pitch + 0.001, $pitch)}]
+  return [expr {$remainder >= 0.0 && $remainder < 0.002}]
+}
+
+lassign $bump_shift shift_x shift_y
+set phases [list VDD [list $bump_x $bump_y] VSS [list [expr {$bump_x + $shift_x}] [expr {$bump_y + $shift_y}]]]
 foreach net_name {VDD VSS} {
+  lassign [dict get $phases $net_name] phase_x phase_y
   set straps {}
   set rows {}
   foreach swire [[$block findNet $net_name] getSWires] {
@@ -63,10 +74,12 @@ foreach net_name {VDD VSS} {
         continue
       }
       set layer [[$box getTechLayer] getName]
-      if {$layer eq "M9" && [$box getDX] < [$box getDY]} {
+      set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+      if {$layer eq "M9" && [$box getDX] < [$box getDY] && [on_bump_lattice $x $phase_x $bump_pitch]} {
         lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] \
           [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
-      } elseif {$layer eq "M8" && [$box getDX] > [$box getDY]} {
+      } elseif {$layer eq "M8" && [$box getDX] > [$box getDY] && [on_bump_lattice $y $phase_y $bump_pitch]} {
         lappend rows [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
       }
     }

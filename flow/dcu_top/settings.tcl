@@ -33,10 +33,15 @@ set north_layers {M3}
 set east_layers {M4 M6}
 
 # POWER
-# Bumps of each rail stand 50 um apart, with the other rail halfway between.
+# Bumps of each rail stand 50 um apart. The VSS lattice sits 15 um east and
+# 25 um north of the VDD lattice, so both rails reach within 25 um of the east
+# and west edges with their 16 um pads inside the die.
 set bump_pitch 50.0
+set bump_origin {8.0 13.5}           ;# first VDD bump, x and y
+set bump_shift {15.0 25.0}           ;# VSS lattice from the VDD lattice
 set m7_strap {0.544 10.8}            ;# width and pitch of a VDD and VSS pair
 set upper_strap 1.6                  ;# M8 and M9
+set upper_pitch 10.0                 ;# M8 and M9, a VDD and VSS pair
 
 # PLACEMENT
 set place_density 0.45
