@@ -479,12 +479,20 @@ proc scan_stitch_chains {count} {
       }
 
       # DLLx1 is transparent while CLK is low, so it takes the launching flop's
-      # clock as it is and holds the data through the high phase.
+      # clock as it is and holds the data through the high phase. The latch
+      # that drives a scan output is a port register, so it takes the clock
+      # straight from the port, where the tree builds it an ungated branch
+      # balanced with the other port registers, not a leaf behind a clock gate.
       set latch_name "scan_lockup_${chain}_$part"
       set latch [odb::dbInst_create $block $latch_master $latch_name]
       [$latch findITerm D] connect $previous_net
-      [$latch findITerm CLK] connect [[$inst findITerm CLK] getNet]
-      if {$part == [llength $parts] - 1} {
+      set last_part [expr {$part == [llength $parts] - 1}]
+      if {$last_part} {
+        [$latch findITerm CLK] connect [[$block findBTerm $root] getNet]
+      } else {
+        [$latch findITerm CLK] connect [[$inst findITerm CLK] getNet]
+      }
+      if {$last_part} {
         set net_name [$out_port getName]
         if {[$block findNet $net_name] ne "NULL"} {
           set net_name "scan_out_chain_$chain"
