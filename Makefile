@@ -206,14 +206,17 @@ include scripts/netlist.mk
 include scripts/handoff.mk
 
 # UNIT TESTS
-# The slice test takes the clock-gate cell from the kit's own model
+# The slice tests take the clock-gate cell from the kit's own model, and the
+# register test the reset bypass cells
 KIT_SEQ_MODEL := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 UNIT_TESTS := merge merge4 slice slice4 march top_chain top_regs top_tap
 UNIT_DIR := build/test/unit
 unit_list = tests/unit/dcu_$(patsubst %4,%,$(1)).f
 unit_top = dcu_$(patsubst %4,%,$(1))_tb
 unit_params = $(if $(filter %4,$(1)),LANES=4)
-unit_extra = $(if $(filter slice%,$(1)),$(KIT_SEQ_MODEL))
+KIT_LOGIC_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
+unit_extra = $(if $(filter slice%,$(1)),$(KIT_SEQ_MODEL)) $(if $(filter top_regs,$(1)),$(KIT_LOGIC_MODELS))
 
 .PHONY: unit $(addprefix unit-,$(UNIT_TESTS))
 unit: $(addprefix unit-,$(UNIT_TESTS))
@@ -243,6 +246,12 @@ check-top: $(TOP_DIR)/place.odb
 	LEVEL=dcu_top DEF=$(TOP_DIR)/place.def LEFS='$(CHECK_LEF) $(SLICE_LEF)' CHAINS=$(TOP_DIR)/scan_chains.txt \
 	  $(call run_layout,scripts/check_floorplan.tcl,$(TOP_DIR)/check_floorplan.log)
 	@tail -1 $(TOP_DIR)/check_floorplan.log
+
+# POWER SOURCES
+# The top's sign-off configuration lists the bump feed points of its floorplan
+.PHONY: check-power-sources
+check-power-sources: $(TOP_DIR)/floorplan.odb
+	python3 scripts/power_sources.py $(TOP_DIR)/reports/power_sources.txt signoff/dcu_top.toml --check
 
 # FINAL CHECK
 # The same targets on the filled layout, for the sign-off run
@@ -277,12 +286,14 @@ group-slack-top: $(TOP_DIR)/final.odb
 # Negative slack at a stage fails unless signoff/pending lists it. Hold is
 # judged from the clock tree on, since placement times ideal clocks.
 .PHONY: slack-slice slack-top
-slack-slice: $(SLICE_DIR)/route.odb
+slack-slice: $(SLICE_DIR)/eco.odb
 	scripts/check_stage.sh dcu_slice place $(SLICE_DIR)/place.log setup
-	scripts/check_stage.sh dcu_slice route $(SLICE_DIR)/route.log "setup hold drc"
-slack-top: $(TOP_DIR)/route.odb
+	scripts/check_stage.sh dcu_slice route $(SLICE_DIR)/route.log drc
+	scripts/check_stage.sh dcu_slice eco $(SLICE_DIR)/eco.log "setup hold drc"
+slack-top: $(TOP_DIR)/eco.odb
 	scripts/check_stage.sh dcu_top place $(TOP_DIR)/place.log setup
-	scripts/check_stage.sh dcu_top route $(TOP_DIR)/route.log "setup hold drc"
+	scripts/check_stage.sh dcu_top route $(TOP_DIR)/route.log drc
+	scripts/check_stage.sh dcu_top eco $(TOP_DIR)/eco.log "setup hold drc"
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, one at a
@@ -301,7 +312,7 @@ signoff-top: $(TOP_DIR)/final.gds
 # CONTINUOUS INTEGRATION
 # Each step is one make target; the script prints a line per step and the total
 CI_STEPS := unit bench-top bench-slice slice slice-layout slice-lec-final slice-early check-slice slack-slice \
-  top top-layout top-lec-final top-early check-top slack-top
+  top top-layout top-lec-final top-early check-top check-power-sources slack-top
 .PHONY: test
 test:
 	scripts/run_tests.sh $(CI_STEPS)

@@ -2,7 +2,7 @@ source flow/lib/setup.tcl
 source flow/dcu_slice/settings.tcl
 source flow/lib/figures.tcl
 
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 flow_hook finish

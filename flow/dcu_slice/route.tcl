@@ -8,37 +8,16 @@ read_sdc $::env(FLOW_SDC)
 flow_hook route
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
-
-# HOLD ON ROUTED WIRES
-# Hold is repaired on extracted wires, with the same margin and delay cells
-# as after the tree, and the new cells are routed in place.
-set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules -for_timing
-set hold_margin 10.0
-set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
-global_route -start_incremental
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $delay_cells
-detailed_placement
-check_placement
-global_route -end_incremental
-
 set drc_report $out_dir/reports/route_drc.rpt
 detailed_route -bottom_routing_layer M2 -top_routing_layer M6 -output_drc $drc_report -verbose 1
-
-# ANTENNAS
-# The kit's technology LEF has no antenna rules, so this finds nothing on
-# ASAP7; it stays for a kit that has them.
-check_antennas -report_file $out_dir/reports/antenna.rpt
 
 # The router's patches are lost once parasitics are extracted, so the
 # database is written first
 save_stage route
 
 # ROUTED TIMING
-extract_parasitics -ext_model_file $rules -for_timing
+# The slack before the ECO stage, for the record
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 report_stage route
 report_corners route
 report_routing route $drc_report

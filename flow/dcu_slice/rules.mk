@@ -1,10 +1,11 @@
-.PHONY: slice-layout slice-cts slice-groute slice-route slice-final slice-gds slice-abstract-final \
+.PHONY: slice-layout slice-cts slice-groute slice-route slice-eco slice-final slice-gds slice-abstract-final \
   slice-final-picture
 
 slice-layout: slice-gds slice-abstract-final slice-final-picture
 slice-cts: $(SLICE_DIR)/clock.odb
 slice-groute: $(SLICE_DIR)/groute.odb
 slice-route: $(SLICE_DIR)/route.odb
+slice-eco: $(SLICE_DIR)/eco.odb
 slice-final: $(SLICE_DIR)/final.odb
 slice-gds: $(SLICE_DIR)/final.gds
 slice-abstract-final: $(SLICE_DIR)/abstract_final/dcu_slice.lef
@@ -34,8 +35,16 @@ $(SLICE_DIR)/route.sha: $(SLICE_DIR)/groute.odb FORCE
 $(SLICE_DIR)/route.odb: $(SLICE_DIR)/route.sha | $(ALL_LIBERTY)
 	$(slice_env) $(call run_layout,flow/dcu_slice/route.tcl,$(SLICE_DIR)/route.log)
 
+# ECO
+# Repair on the routed wires and the last fixes, routed incrementally
+$(SLICE_DIR)/eco.sha: $(SLICE_DIR)/route.odb FORCE
+	$(call stamp_inputs,$< $(SLICE_CONSTRAINTS) flow/dcu_slice/eco.tcl $(SLICE_STAGE_FLOW),$(PNR_VERSION))
+
+$(SLICE_DIR)/eco.odb: $(SLICE_DIR)/eco.sha | $(ALL_LIBERTY)
+	$(slice_env) $(call run_layout,flow/dcu_slice/eco.tcl,$(SLICE_DIR)/eco.log)
+
 # FILL AND FINAL VIEWS
-$(SLICE_DIR)/final.sha: $(SLICE_DIR)/route.odb FORCE
+$(SLICE_DIR)/final.sha: $(SLICE_DIR)/eco.odb FORCE
 	$(call stamp_inputs,$< $(SLICE_CONSTRAINTS) flow/dcu_slice/finish.tcl $(SLICE_STAGE_FLOW),$(PNR_VERSION))
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/final.sha | $(ALL_LIBERTY)

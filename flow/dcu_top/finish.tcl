@@ -3,7 +3,7 @@ source flow/dcu_top/settings.tcl
 source flow/lib/figures.tcl
 source flow/dcu_top/figures.tcl
 
-read_db $out_dir/route.odb
+read_db $out_dir/eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 flow_hook finish

@@ -87,12 +87,13 @@ clean-top:
 	rm -rf $(TOP_DIR)
 
 # CLOCK TREE AND ROUTING
-.PHONY: top-layout top-cts top-groute top-route top-final top-gds top-final-picture
+.PHONY: top-layout top-cts top-groute top-route top-eco top-final top-gds top-final-picture
 
 top-layout: top-gds top-final-picture
 top-cts: $(TOP_DIR)/clock.odb
 top-groute: $(TOP_DIR)/groute.odb
 top-route: $(TOP_DIR)/route.odb
+top-eco: $(TOP_DIR)/eco.odb
 top-final: $(TOP_DIR)/final.odb
 top-gds: $(TOP_DIR)/final.gds
 top-final-picture: $(TOP_DIR)/final.png
@@ -135,8 +136,16 @@ $(TOP_DIR)/route.sha: $(TOP_DIR)/groute.odb FORCE
 $(TOP_DIR)/route.odb: $(TOP_DIR)/route.sha | $(ALL_LIBERTY)
 	$(top_routed_env) $(call run_layout,flow/dcu_top/route.tcl,$(TOP_DIR)/route.log)
 
+# ECO
+# Repair on the routed wires and the last fixes, routed incrementally
+$(TOP_DIR)/eco.sha: $(TOP_DIR)/route.odb FORCE
+	$(call stamp_inputs,$< $(TOP_CONSTRAINTS) flow/dcu_top/eco.tcl $(TOP_STAGE_FLOW),$(PNR_VERSION))
+
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/eco.sha | $(ALL_LIBERTY)
+	$(top_routed_env) $(call run_layout,flow/dcu_top/eco.tcl,$(TOP_DIR)/eco.log)
+
 # FILL AND FINAL VIEWS
-$(TOP_DIR)/final.sha: $(TOP_DIR)/route.odb FORCE
+$(TOP_DIR)/final.sha: $(TOP_DIR)/eco.odb FORCE
 	$(call stamp_inputs,$< $(TOP_CONSTRAINTS) flow/dcu_top/finish.tcl $(TOP_STAGE_FLOW),$(PNR_VERSION))
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/final.sha | $(ALL_LIBERTY)
