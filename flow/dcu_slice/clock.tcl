@@ -1,6 +1,7 @@
 source flow/lib/setup.tcl
 source flow/dcu_slice/settings.tcl
 source flow/lib/figures.tcl
+source flow/lib/early_clock.tcl
 
 read_db $out_dir/place.odb
 read_sdc $::env(FLOW_SDC)
@@ -19,6 +20,15 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $s
 
 # Port budgets count from the mean arrival at the registers once the tree exists
 set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# EARLY PIN REGISTERS
+# Every branch off the way to the stream pin gates gets one buffer, sized
+# until the pin registers sit at the target offset. The budgets are read
+# again against the new mean.
+set vt_buffers [lmap size {2 3 4 5 6f 8 12f} { format BUFx%s_ASAP7_75t_%s $size $vt }]
+advance_clock_pins $early_clock_pins $early_clock_offset ss $vt_buffers
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 

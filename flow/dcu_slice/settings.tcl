@@ -45,3 +45,10 @@ set control_share 0.3                ;# middle of the north edge
 # PLACEMENT
 set place_density 0.62
 set scan_chains 24
+
+# CLOCK TREE
+# The stream pin registers are clocked about 20 ps ahead of the mean at SS,
+# inside the port-skew bound of 37 ps, because their inputs count from the
+# mean with no minimum delay and would otherwise need hold padding.
+set early_clock_pins {u_input_a.u_pin_gate.u_icg/CLK u_input_b.u_pin_gate.u_icg/CLK}
+set early_clock_offset -22.0
