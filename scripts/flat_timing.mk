@@ -7,12 +7,16 @@ FLAT_TIMING_OUT ?= build/flat_timing
 FLAT_TIMING_MODES := func shift capture bist
 FLAT_TIMING_SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 FLAT_TIMING_THREADS := 4
+# The stream inputs into the slices keep this much setup and hold, in ps
+FLAT_STREAM_MARGIN ?= 10
 
 flat_timing_env = FLAT_TOP=dcu_top FLAT_NETLISTS='$(TOP_DIR)/final.v $(SLICE_DIR)/final.v' \
   FLAT_SPEF=$(TOP_DIR)/final.spef \
   FLAT_BLOCK_SPEF='$(foreach slice,$(FLAT_TIMING_SLICES),$(slice) $(SLICE_DIR)/final.spef)' \
   FLAT_SINGLE_VIEW_CELLS='$(basename $(notdir $(MACRO_LIBERTY)))' \
-  FLAT_PENDING=signoff/pending FLAT_OUT=$(FLAT_TIMING_OUT)
+  FLAT_PENDING=signoff/pending FLAT_OUT=$(FLAT_TIMING_OUT) \
+  FLAT_STREAM_PORTS='stream*_a_* stream*_b_*' FLAT_STREAM_MARGIN=$(FLAT_STREAM_MARGIN) \
+  FLAT_STREAM_UNTIMED_MODES=shift
 
 .PHONY: flat-timing flat-timing-ss flat-timing-ff
 flat-timing: private FLAT_TIMING_RUNS := ss:setup ff:hold

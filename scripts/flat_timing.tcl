@@ -174,6 +174,25 @@ foreach {instance path} $blocks {
   dict set block_wns $instance [block_slack $instance]
 }
 
+# Worst slack of the paths from the stream input ports
+set stream_ports [lmap port [get_ports -quiet $::env(FLAT_STREAM_PORTS)] {
+  if {[get_property $port direction] ne "input"} continue
+  set port
+}]
+if {![llength $stream_ports]} {
+  fail "no stream port matches $::env(FLAT_STREAM_PORTS)"
+}
+with_output_to_variable text {
+  report_checks -path_delay $path_delay -from $stream_ports -format slack_only
+}
+if {[regexp -line {^\S+\s+(-?[0-9.]+)$} $text -> stream_wns]} {
+  set stream_figure [format %.1f $stream_wns]
+} elseif {$::env(FLAT_MODE) in $::env(FLAT_STREAM_UNTIMED_MODES)} {
+  set stream_figure untimed
+} else {
+  fail "no timed path starts at the stream ports"
+}
+
 # REPORT
 set report [open $prefix.rpt w]
 puts $report $key
@@ -201,15 +220,19 @@ report_checks -path_delay $path_delay -group_path_count 5 -sort_by_slack -format
   -fields {slew cap fanout} -digits 2 >> $prefix.rpt
 
 # VERDICT
-# Negative slack fails unless signoff/pending lists the key
+# Negative slack, or stream inputs under their margin, fail unless
+# signoff/pending lists the key
 set figures [format "wns_ps %.1f tns_ps %.1f failing_endpoints %d unconstrained_endpoints %d" \
   $wns $tns $failing $unconstrained]
 if {[dict size $block_wns]} {
   append figures [format " block_wns_ps %.1f" [tcl::mathfunc::min {*}[dict values $block_wns]]]
 }
+append figures " stream_wns_ps $stream_figure"
 append figures " seconds [expr {[clock seconds] - $started}]"
 
-if {$wns >= 0} {
+# The stream inputs must also keep their margin at both edges of the window
+set stream_short [expr {$stream_figure ne "untimed" && $stream_wns < $::env(FLAT_STREAM_MARGIN)}]
+if {$wns >= 0 && !$stream_short} {
   finish PASS $figures
 }
 set pending $::env(FLAT_PENDING)
