@@ -2,6 +2,7 @@ source flow/lib/setup.tcl
 source flow/dcu_top/settings.tcl
 source flow/lib/figures.tcl
 source flow/dcu_top/figures.tcl
+source flow/lib/early_clock.tcl
 
 read_db $out_dir/place.odb
 read_sdc $::env(FLOW_SDC)
@@ -19,6 +20,18 @@ set skew_limit 30.0
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -max_skew $skew_limit
 
 set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+# EARLY SLICES
+# The stream inputs count from the top's mean arrival with no minimum delay
+# and reach the slices' pin registers through hold padding, whose delay at SS
+# is about 2.5 times that at FF, against some 1.6 times for the tree. Each
+# slice pin is clocked one series buffer earlier than the tree builder put it,
+# so less padding spends less of the setup window.
+foreach slice_pin $early_slice_pins {
+  advance_block_clock $slice_pin $early_slice_shift ss
+}
 read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 

@@ -19,11 +19,16 @@ global_route -start_incremental
 unset_dont_use $delay_cells
 # Setup and hold are repaired together on the routed wires. The stream inputs
 # into the slices have a narrow window between setup at SS and hold at FF,
-# and hold repair alone spent all of it on hold (routed setup -3.0 ps).
-# Together the repair keeps 7 ps of setup and pads hold up to the 10 ps margin
-# where the window allows.
-set setup_margin 7.0
+# and hold repair alone spent all of it on hold. Together the repair keeps
+# 12 ps of setup and pads hold up to the 10 ps margin where the window allows.
+set setup_margin 12.0
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
+
+# LAST HOLD MISSES
+# Some registers behind a late clock gate take result_ready through a deep
+# cone that setup-critical paths share, and hold repair stops there at the
+# setup margin (RSZ-0064). They are mended one by one on their own cells.
+mend_hold 3.0 4.0 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set_dont_use $delay_cells
 detailed_placement
 check_placement

@@ -46,3 +46,7 @@ set upper_pitch 10.0                 ;# M8 and M9, a VDD and VSS pair
 # PLACEMENT
 set place_density 0.45
 set scan_chains 8
+
+# CLOCK TREE
+set early_slice_pins {u_slice0/clk u_slice1/clk u_slice2/clk u_slice3/clk}
+set early_slice_shift -25.0          ;# at SS, the nearest whole buffer is taken

@@ -136,3 +136,55 @@ proc advance_clock_pins {pin_names offset_ps corner buffer_cells} {
   }
   return $inserted
 }
+
+# Clock a hardened block's clock pin earlier by taking out buffers that the
+# tree builder strung in series on the pin's own branch, nearest the pin first,
+# while that brings the pin nearer the target shift. Only a buffer whose output feeds
+# nothing but the next one on the branch is taken, so no other sink moves.
+proc advance_block_clock {pin_name shift_ps corner} {
+  set block [ord::get_db_block]
+  set start [clock_arrival_ps $pin_name $corner]
+  set shift 0.0
+  while {1} {
+    set iterm [$block findITerm $pin_name]
+    set candidate ""
+    while {1} {
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        break
+      }
+      set loads 0
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+          incr loads
+        }
+      }
+      set input_net [[$inst findITerm A] getNet]
+      if {$loads == 1 && [$input_net getFirstOutput] ne "NULL"} {
+        set candidate [$inst getName]
+        break
+      }
+      set iterm [$inst findITerm A]
+    }
+    if {$candidate eq ""} {
+      break
+    }
+    # Stop where taking the buffer out would land further from the target
+    set delay [expr {[clock_arrival_ps $candidate/Y $corner] - [clock_arrival_ps $candidate/A $corner]}]
+    if {abs($shift - $delay - $shift_ps) > abs($shift - $shift_ps)} {
+      break
+    }
+    remove_buffers $candidate
+    estimate_parasitics -placement
+    set shift [expr {[clock_arrival_ps $pin_name $corner] - $start}]
+    puts [format "flow: early clock %s without %s: %.1f ps" $pin_name $candidate $shift]
+    if {$shift <= $shift_ps} {
+      break
+    }
+  }
+  return $shift
+}
