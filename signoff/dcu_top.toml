@@ -94,7 +94,13 @@ reason = "The BIST status is held once done, and tck captures it behind the sync
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "reg_rst_n"]
-reason = "Each pin enters its domain through reset synchronizers (reg_rst_n also enters clk through a two-flop synchronizer that keeps the core from taking a request while the register port is in reset), and in scan the test_mode bypass drives the domain's resets from it. Synthesis builds that bypass as a hazard-free mux whose consensus term keeps the pin in the structure of the reset nets while test_mode is 0, so the reset scheme cannot be traced."
+modes = ["capture"]
+reason = "In scan the test_mode bypass drives each domain's resets straight from its pin, which the tester holds still through capture."
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+reason = "Outside scan each pin reaches only two-flop reset synchronizers: the bypass is a fixed AND-OR cell whose pin input case analysis on test_mode cuts. reg_rst_n's synchronized reset also enters clk through a two-flop synchronizer, listed above."
 
 [[crossing]]
 scheme = "other"
