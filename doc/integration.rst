@@ -2,101 +2,138 @@ DCU integration notes
 =====================
 
 The DCU is delivered as one hard block, ``dcu_top``, which contains four placed copies of the ``dcu_slice`` partition and 56 SRAMs.
-Its outline in the top floorplan is 782.8 x 352.1 um (2.22:1).
-The outline follows the slice's size, so the final figure comes with the first routed database.
+Its outline is 782.784 x 352.08 um (2.22:1), and the slice's is 159.408 x 302.4 um.
 The stream links enter the south edge under their slices, the output link leaves the east edge, and the other pins are on the north edge.
 The block uses the metal layers up to M9, with M8 and M9 for power only, so chip-level signals must not cross it.
 
-Ports, registers, result format and the reset cases are specified in the DCU interface note.
+Ports, registers, result format, the reset cases and the TAP are specified in the DCU interface note.
 These notes cover what the chip needs around the block.
 
-Views
------
-
-The hand-off views of each level (``dcu_slice`` and ``dcu_top``) are the following.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-   * - GDS
-     - the merged layout, SRAMs included
-   * - LEF
-     - outline, pins and blockages
-   * - Liberty
-     - one timing view per corner (SS, FF, TT)
-   * - Netlist
-     - the final Verilog netlist, with the slice netlist for ``dcu_top``
-   * - SPEF
-     - parasitics per corner
-   * - SDC
-     - one file per mode (``func``, ``shift``, ``capture``, ``bist``)
-   * - Chain list
-     - every chain with its ports, length and cells in shift order
-
-At this writing no level has been routed, and of these views only the slice's placed abstract and the chain lists exist.
-The SRAMs' timing view is typical only, so every timing figure on an SRAM path is an estimate.
-Until the block is signed off, the views come from the best routed database, and the README states the sign-off status.
-
-Power
------
-
-The block has one supply, VDD, and its ground, VSS, at 0.7 V nominal (0.63 V at SS and 0.77 V at FF).
-The power pins are the M9 straps.
-
-The static IR-drop figures assume one supply connection per bump site on the following pattern, in um from the block's south-west corner.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - Sites
-     - Count at 782.8 x 352.1 um
-   * - VDD
-     - (25 + 50 i, 25 + 50 j)
-     - 16 x 7 = 112
-   * - VSS
-     - (50 + 50 i, 50 + 50 j)
-     - 15 x 6 = 90
-
-Each rail's bumps are therefore 50 um apart, and the two grids are offset by 25 um in both directions.
-A chip that feeds the block otherwise must repeat the IR analysis.
-The block is to hold its static drop within 2.4% of the supply at the workload's power (3% at 1.25 times that power), with 0.6% in the slices and 1.8% in the top.
-No IR analysis has been run yet.
-
-SRAM power for IR analysis is 216 mW for the whole block (3 mW per 64x256 and 5 mW per 256x128).
-The cell power comes from the workload run's activity and is reported with the IR analysis.
-
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
-     - Requirement
+     - Frequency
+     - Source
+     - Clocks inside the block
    * - ``clk``
-     - 1.35 GHz (740.7 ps)
+     - 1.35 GHz (740.7 ps); 100 MHz in scan shift
+     - the chip's core clock; the tester in scan
+     - one tree to the four slices (a pin at the centre of each slice's north edge), the top's flops and the output buffer's SRAMs
    * - ``reg_clk``
-     - 200 MHz
+     - 200 MHz; 100 MHz in scan shift
+     - the register master's clock; in scan the same tester source as ``clk``
+     - the register port's handshake flops
    * - ``tck``
      - 50 MHz at most
-   * - ``rst_n``, ``reg_rst_n``
-     - active low, at least two cycles of their own clock with that clock running
-   * - ``trst_n``
-     - active low, asynchronous, asserted at power-up
+     - the chip's TAP controller or the tester
+     - the TAP controller and its registers
 
-The three clocks are asynchronous to each other, and no phase relation is assumed.
+The three clocks are asynchronous to each other, and no phase relation is assumed outside scan shift.
 The block's timing allows 22 ps of setup uncertainty and 8 ps of hold uncertainty on each clock.
-
-``rst_n`` and ``reg_rst_n`` are sampled by synchronizers inside the block, so their clock must run while they are low.
-A reset shorter than two cycles can be missed.
-The handshake outputs of the domain are low from the second edge after the pin falls, and each domain can be reset alone, in any order.
-
-``trst_n`` resets the TAP without ``tck``, and it also turns scan mode off directly.
-It must be low at power-up, or the block may come up in scan mode.
+The insertion delay of each clock from its pin is carried by the Liberty views, and the top's tree is balanced against the slices' own trees.
 In mission mode ``scan_en`` is tied to 0 and ``tck`` may be stopped.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Domain
+     - Requirement
+   * - ``rst_n``
+     - ``clk``
+     - active low, at least two ``clk`` cycles with ``clk`` running
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - active low, at least two ``reg_clk`` cycles with ``reg_clk`` running
+   * - ``trst_n``
+     - ``tck``
+     - active low, asynchronous, low at power-up
+
+``rst_n`` and ``reg_rst_n`` are sampled by synchronizers inside the block, so their clock must run while they are low, and a reset shorter than two cycles can be missed.
+The handshake outputs of the domain are low from the second edge after the pin falls.
+``trst_n`` resets the TAP without ``tck`` and turns scan mode off directly, so it must be low at power-up, or the block may come up in scan mode.
+
+The three resets can be released in any order, and each domain can be reset alone later.
+We release them at power-up as follows:
+
+#. Hold all three low while ``clk`` and ``reg_clk`` start.
+#. Release ``trst_n`` with ``tms`` high, so the TAP stays in Test-Logic-Reset with scan mode off.
+#. Release ``rst_n`` and ``reg_rst_n`` in either order. A register request may be raised at once, and it is acknowledged once both domains are out of reset.
+#. Start BIST, if wanted, only after ``rst_n`` is released, and reset the core again before traffic.
+
+Port budgets
+------------
+
+Each budget is the part of the clock period that the chip may use outside the block.
+For an input it is the latest arrival at the pin after the clock edge, and for an output the time that the chip needs after the pin before the next edge.
+The edge is the mean arrival of that clock at the block's registers, so the chip sees the block's insertion delay as a shift of its window.
+The written constraints of each mode name the register whose clock arrives nearest that mean as the reference pin.
+Every minimum is 0 ps, so an input may change right at the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dcu_top`` ports
+     - Clock edge
+     - Budget
+   * - ``stream*_data``, ``_count``, ``_last``, ``_valid`` in; ``stream*_ready`` out
+     - ``clk`` rising
+     - 300 ps (the sort engines abut the block)
+   * - ``result_ready`` in; ``result_data``, ``_keep``, ``_slice``, ``_last``, ``_valid`` out
+     - ``clk`` rising
+     - 330 ps
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` in; ``reg_ack``, ``reg_rdata`` out
+     - ``reg_clk`` rising
+     - 2.5 ns
+   * - ``tms``, ``tdi`` in
+     - ``tck`` rising
+     - 10 ns
+   * - ``tdo`` out
+     - ``tck`` falling
+     - 10 ns
+   * - ``scan_en``, ``scan_in`` in
+     - ``clk`` rising
+     - 200 ps
+   * - ``scan_out`` out
+     - ``clk`` falling
+     - 200 ps
+   * - ``rst_n``, ``reg_rst_n``, ``trst_n`` in
+     - none
+     - 10 ns from the pin, with no hold check
+
+``tdo`` changes on the falling edge of ``tck``, as IEEE 1149.1 requires, and ``scan_out`` on the falling edge of ``clk``, because each chain ends in a lockup latch.
+The budgets hold with each input driven by a ``BUFx2_ASAP7_75t_R`` and with 4 fF on each stream, result and scan output and 10 fF on the register port and ``tdo``.
+
+The slice's own budgets, against which the slice is signed off, count from the slice's mean clock arrival in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dcu_slice`` ports
+     - Clock edge
+     - Budget
+   * - ``a_*``, ``b_*``
+     - ``clk`` rising
+     - 400 ps (the top's 300 ps plus its port buffer and wire)
+   * - ``result_*``
+     - ``clk`` rising
+     - 300 ps
+   * - ``rst_n``, ``key_lo``, ``key_hi``, ``enable``, ``bist_start``, ``bist_abort``, ``test_mode`` in; status, counter and BIST outputs
+     - ``clk`` rising
+     - 350 ps
+   * - ``scan_en``, ``scan_in`` in
+     - ``clk`` rising
+     - 300 ps
+   * - ``scan_out`` out
+     - ``clk`` falling
+     - 300 ps
 
 Links
 -----
@@ -107,29 +144,37 @@ Keys must be non-decreasing within a run on each stream, and a run of a slice en
 The output link carries up to four 128-bit results of one slice per beat, with ``result_keep``, ``result_slice`` and ``result_last``.
 Each run of each slice ends with one beat that has ``result_last``, which can be empty.
 
-The port budgets count from the mean clock arrival at the block's port registers.
+Power
+-----
+
+The block has one supply, VDD, and its ground, VSS, at 0.7 V nominal (0.63 V at SS and 0.77 V at FF).
+The power pins are the M9 straps.
+Note that the top's LEF abstract shows VDD and VSS only as short pin shapes at the die edge, so the bump sites below, not the LEF, give the supply connections.
+
+The static IR-drop figures assume one supply connection per bump site on the following pattern, in um from the block's south-west corner.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Time left outside the block
-   * - ``stream*``
-     - 300 ps on ``clk`` (the sort engines abut the block)
-   * - ``result_*``
-     - 330 ps on ``clk``
-   * - register port
-     - 2.5 ns on ``reg_clk``
-   * - ``tms``, ``tdi``
-     - 10 ns on the rising edge of ``tck``
-   * - ``tdo``
-     - 10 ns after the falling edge of ``tck``
-   * - ``scan_en``, ``scan_in``
-     - 200 ps on ``clk``
-   * - ``scan_out``
-     - 200 ps after the falling edge of ``clk``
+   * - Rail
+     - Sites
+     - Count at 782.8 x 352.1 um
+   * - VDD
+     - (8 + 50 i, 13.5 + 50 j)
+     - 16 x 7 = 112
+   * - VSS
+     - (23 + 50 i, 38.5 + 50 j)
+     - 16 x 7 = 112
 
-``scan_out`` changes on the falling edge of ``clk``, because each chain ends in a lockup latch.
+Each rail's bumps are therefore 50 um apart, and the VSS grid sits 15 um east and 25 um north of the VDD grid, so both rails reach within 25 um of the east and west edges.
+Each bump lands on a crossing of its rail's M9 and M8 straps, which run as VDD and VSS pairs every 10 um.
+A chip that feeds the block otherwise must repeat the IR analysis.
+
+The specification allows 3% static drop per rail at 1.25 times the workload's power.
+Static drop scales with current, so that is 2.4% at the workload's power, and since the drops of the two levels add, it is shared as 0.6% for the slices and 1.8% for the top.
+The analysis takes the SRAMs at 3 mW per 64x256 and 5 mW per 256x128, which is 216 mW for the block's 32 and 24 macros.
+The cell power comes from the workload run's activity.
+The slice's drop was 0.48% in its whole sign-off run, and the top's 1.19% on VDD and 1.06% on VSS in a sign-off run of the IR check alone. The README's Status section names the runs.
 
 Programming
 -----------
@@ -151,42 +196,30 @@ A range write while a slice is enabled or not yet drained is refused and sets ``
 As an example, four equal ranges are ``KEY_LO`` = 0x00000000, 0x40000000, 0x80000000 and 0xC0000000, with ``KEY_HI`` = 0x40000000, 0x80000000, 0xC0000000 and 0x00000000, and ``KEY_HI_TOP[3]`` = 1.
 Slice 3 then ends at 2^32 and owns key 0xFFFFFFFF.
 
-TAP, BIST and scan
-------------------
+TAP and BIST
+------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Code
-     - Instruction
-     - Data register
-   * - 0b0001
-     - IDCODE (after reset)
-     - 32 bits, 0x1DC00001
-   * - 0b0010
-     - SCAN_MODE
-     - 1-bit bypass
-   * - 0b0011
-     - BIST_START
-     - 1-bit bypass
-   * - 0b0100
-     - BIST_STATUS
-     - 65 bits
-   * - others
-     - BYPASS
-     - 1 bit
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no boundary-scan register.
+Its instructions, registers and the scan sequences for each operation are given in the DCU interface note, section Test access port.
 
 To run memory BIST:
 
 #. Load BIST_START. Update-IR starts March C- on all 56 SRAMs at the ``clk`` rate.
 #. Wait for the run to finish, about 2,600 ``clk`` cycles (about 2 us). The ``tap_bist`` run of the testbench saw ``done`` within 2,973 cycles of Update-IR.
-#. Load BIST_STATUS and shift out its 65 bits, least significant first. ``done`` and ``pass`` should both be 1.
+#. Load BIST_STATUS and shift out its 65 bits until ``done`` reads 1. ``pass`` should be 1. Otherwise the fail map names every failing SRAM and the first failing index the lowest-numbered one.
 #. Reset the core with ``rst_n`` before any traffic, because BIST overwrites every SRAM.
 
 A TAP reset during the run, by ``trst_n`` or through ``tms``, aborts it and sets the aborted bit.
 Each instruction scan that loads BIST_START starts a new run, because the start level falls at Capture-IR and rises again at Update-IR.
+
+The final netlists are simulated through the TAP (``make netlist-sims``).
+``tap-top`` loads all 16 instruction codes and measures the instruction register and each selected data register by shifting a pattern through it, reads IDCODE, enters and leaves scan mode by each of the three ways, and runs BIST once to pass and twice to an abort.
+``bist-top`` runs BIST to pass.
+``bist-fail-staging``, ``bist-fail-fifo`` and ``bist-fail-buffer`` give one SRAM a stuck bit (stream B's staging SRAM 18 in slice 1, result FIFO SRAM 35 in slice 2 and output buffer SRAM 54) and require a fail that names that SRAM alone, with its index as the first failing index.
+These runs are zero-delay, with no SDF and no parasitics annotated.
+
+Scan
+----
 
 To run scan:
 
@@ -195,31 +228,118 @@ To run scan:
 #. Shift with ``scan_en`` = 1 at 100 MHz on ``clk`` and ``reg_clk`` from one source, and capture with ``scan_en`` = 0 at up to 1.35 GHz.
 #. Leave scan mode by loading another instruction or by resetting the TAP.
 
-Scan chains
------------
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+Slice ``s`` takes bits ``24s`` to ``24s+23`` and the top's own chains bits 96 to 103.
+Each chain ends in a lockup latch, and a latch also sits where a top chain changes clock.
+The TAP's flops are not in any chain.
+
+The figures below come from the chain lists traced from the routed layout of commit 1b3abd0.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Level
-     - Clock
-     - Length
-   * - ``scan_in[24s+23:24s]``, ``scan_out[24s+23:24s]``
-     - slice ``s``, 24 chains
+   * - Chains
+     - Count
+     - Flops
+     - Lengths
+     - Spread
+     - Lockup latches
+     - Clocks
+     - One load at 100 MHz
+   * - each slice
+     - 24
+     - 20,581
+     - 857 to 858
+     - 0.12%
+     - 24
      - ``clk``
-     - 858 at most, within 2% of each other
-   * - ``scan_in[103:96]``, ``scan_out[103:96]``
-     - top, 8 chains
-     - ``clk``, and ``reg_clk`` at the end of chain 7 (``scan_out[103]``)
-     - 1,872, within 2% of each other
+     - 8.58 us
+   * - the top's own
+     - 8
+     - 14,980
+     - 1,872 to 1,873
+     - 0.05%
+     - 10
+     - ``clk``; chain 103 also ``reg_clk`` in its middle
+     - 18.73 us
+   * - the whole block
+     - 104
+     - 97,304
+     - 857 to 1,873
+     - (by level)
+     - 106
+     -
+     - 18.73 us
 
-The lengths are those of the placements at this writing.
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
-Each chain ends in a lockup latch, and a latch also sits where a top chain changes clock.
-The TAP's flops are not in any chain.
-One load of the longest chain takes about 18.7 us at 100 MHz.
-The exact lengths and cells are in the chain list.
+The spread is taken within each level, as the specification's 2% is.
+All 104 chains shift together, so one load of the block takes 1,873 shift cycles.
+
+Each level's chain list (``<level>_chains.txt`` in its hand-off) is traced from the connectivity of the final database, through any buffers and inverters on the scan path, and must agree with the list that the layout flow wrote.
+A chain starts with a line of its ports, length, clocks in shift order, lockup latch count and overall parity, and ``through`` names the slice that a top-level chain passes.
+Each following line gives the chain, the position (1 next to ``scan_in``), the kind (flop or lockup), the clock, the parity and the instance, with ``/`` between a slice instance and its own names.
+A parity of 1 means that the element's output holds the complement of the bit shifted in at ``scan_in``.
+
+Views
+-----
+
+``make handoff`` writes the views of each level into ``build/<level>/handoff`` from the final database and reads them back (``make handoff-check``).
+Every file is listed with its sha256 in ``manifest.sha256``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``<level>.gds``
+     - the merged layout; the top's holds the slice's layout, and the SRAMs are empty cells to be filled with the SRAM layouts
+   * - ``<level>.def``
+     - the final placed and routed database
+   * - ``<level>.lef``
+     - outline, pins and obstructions
+   * - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - one timing view per corner, written from the routed database with the clock insertion delay
+   * - ``<level>.v``
+     - the final netlist without fill and tap cells; the top's instantiates ``dcu_slice``, whose netlist is the slice's
+   * - ``<level>.spef``
+     - parasitics of the routed wires with their couplings, for every corner
+   * - ``<level>_func.sdc``, ``_shift.sdc``, ``_capture.sdc``, ``_bist.sdc``
+     - the constraints of each mode, written out after they were read on the final database, so they stand alone
+   * - ``<level>_chains.txt``
+     - the chain list
+   * - ``logs/``
+     - the logs of the writing and of the read-back, outside the manifest
+
+The read-back takes each level as an integrator would, in fresh sessions:
+
+- the GDS must read with the level as its only top cell, fill the LEF's outline and leave no cell empty but the SRAMs;
+- the level's LEF and its SS, TT and FF Liberty views must have exactly the pins of its netlist;
+- the netlist must link with the kit's views and, for the top, the slice's hand-off LEF and Liberty, with every instance bound to a timing view;
+- each mode's SDC must read without a warning;
+- the SPEF must annotate every driver that has a load.
+
+A session that reads the top for timing looks like this:
+
+.. code-block:: tcl
+
+   read_lef asap7_tech_1x_201209.lef
+   read_lef dcu_slice.lef
+   define_corners ss tt ff
+   read_liberty -corner ss dcu_slice_ss.lib
+   read_verilog dcu_top.v
+   link_design dcu_top
+   read_sdc dcu_top_func.sdc
+   read_spef dcu_top.spef
+
+The kit's cell and SRAM views are read beside these, one Liberty set per corner.
+To time the slices flat instead, the slice's netlist takes the place of its LEF and Liberty, and its SPEF is read once for each slice instance with ``read_spef -path``.
+
+The following are estimates or are not signed off:
+
+- The block is not signed off. The views come from the best routed database, and the README states the sign-off status.
+- The SRAMs' timing views exist for the typical corner only and serve all three corners with a 10% derate either way, so every timing figure on an SRAM path, in the Liberty views too, is an estimate.
+- The kit's extraction rules hold a single model, so the one SPEF per level serves SS, TT and FF alike.
+- The written constraints name the SS library's ``BUFx2_ASAP7_75t_R`` as the driver of every input at every corner.
+- The chain and layout figures in these notes are those of the routed layout named above and will be refreshed with the final layout.
 
 Not in the block
 ----------------

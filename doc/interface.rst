@@ -389,8 +389,20 @@ Test access port
      - out
      - data out, changes on the falling edge of ``tck``, 0 outside the Shift states
 
-The controller is the IEEE 1149.1 state machine with a 4-bit instruction register that captures 0b0001.
+The controller is the IEEE 1149.1 state machine.
 There is no boundary-scan register at block level: the integrator's chip TAP provides it, and EXTEST and SAMPLE/PRELOAD are not implemented here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction register
+     - Value
+   * - Length
+     - 4 bits
+   * - Captured in Capture-IR
+     - 0b0001
+   * - After ``trst_n`` or Test-Logic-Reset
+     - 0b0001 (IDCODE)
 
 .. list-table::
    :header-rows: 1
@@ -398,29 +410,41 @@ There is no boundary-scan register at block level: the integrator's chip TAP pro
    * - Code
      - Instruction
      - Data register
+     - Length
+     - Captured in Capture-DR
      - Action
    * - 0b0001
-     - IDCODE (after reset)
-     - 32 bits, 0x1DC00001
+     - IDCODE
+     - identification
+     - 32
+     - 0x1DC00001
      - none
    * - 0b0010
      - SCAN_MODE
-     - 1-bit bypass
-     - ``test_mode`` = 1 while this is the current instruction
+     - bypass
+     - 1
+     - 0
+     - ``test_mode`` = 1 from Update-IR while this is the current instruction
    * - 0b0011
      - BIST_START
-     - 1-bit bypass
+     - bypass
+     - 1
+     - 0
      - Update-IR starts a BIST run of every SRAM
    * - 0b0100
      - BIST_STATUS
-     - 65 bits, captured in Capture-DR
+     - BIST status
+     - 65
+     - the status once the run is done, 0 before
      - none
-   * - 0b1111 and all others
+   * - 0b0000 and 0b0101 to 0b1111
      - BYPASS
-     - 1 bit, captures 0
+     - bypass
+     - 1
+     - 0
      - none
 
-``BIST_STATUS`` is shifted out least significant bit first.
+Every register shifts least significant bit first, from ``tdi`` towards ``tdo``, and Update-DR has no effect on any of them.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +458,7 @@ There is no boundary-scan register at block level: the integrator's chip TAP pro
    * - 2
      - aborted
    * - 8:3
-     - index of the lowest-numbered failing SRAM, 0 when none failed
+     - first failing index: the lowest-numbered failing SRAM, 0 when none failed
    * - 64:9
      - fail map, one bit per SRAM
 
@@ -445,6 +469,60 @@ The output buffer's are bank 0 slot 0 to 3, then bank 1 slot 0 to 3.
 BIST runs March C- on every SRAM at the core clock, with solid 0 and 1 backgrounds, and takes about 2,600 ``clk`` cycles.
 All slices and the top run in parallel.
 BIST overwrites every SRAM, so the core must be reset before traffic follows it.
+
+Access sequences
+~~~~~~~~~~~~~~~~
+
+Each sequence starts and ends in Run-Test/Idle.
+The values of ``tms`` and ``tdi`` are those sampled at successive rising edges of ``tck``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scan
+     - ``tms``
+     - ``tdi``
+   * - Instruction scan of code ``c``
+     - 1, 1, 0, 0, then 0, 0, 0, 1 while the four bits shift, then 1 (Update-IR), 0
+     - ``c[0]``, ``c[1]``, ``c[2]``, ``c[3]`` at the four shift edges
+   * - Data scan of ``n`` bits
+     - 1, 0, 0, then ``n`` - 1 zeros and a 1 while the bits shift, then 1 (Update-DR), 0
+     - bit 0 first
+   * - Test-Logic-Reset
+     - 1 at five edges, then 0
+     - any
+
+``tdo`` presents bit 0 of the captured value from the falling edge before the first shift edge, and the following bits one falling edge apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Sequence
+     - Result
+   * - Enter scan mode
+     - instruction scan of SCAN_MODE, then stay in Run-Test/Idle
+     - ``test_mode`` rises at the last edge of the scan
+   * - Leave scan mode
+     - instruction scan of any other code, or Test-Logic-Reset, or ``trst_n`` low
+     - ``test_mode`` falls at the last edge of the scan, at the first edge in Test-Logic-Reset, or at once with ``trst_n``
+   * - Start BIST
+     - instruction scan of BIST_START
+     - the run starts within a few ``clk`` cycles of the last edge; a start during a run is ignored
+   * - Abort BIST
+     - Test-Logic-Reset, or ``trst_n`` low, during the run
+     - the run stops with done and aborted set and the SRAM contents undefined
+   * - Read pass or fail
+     - instruction scan of BIST_STATUS, then data scans of 65 bits until bit 0 (done) reads 1
+     - bit 1 is 1 for pass
+   * - Read the failing macros
+     - the same data scan
+     - bits 64:9, one per SRAM, set for each SRAM that failed
+   * - Read the first failing index
+     - the same data scan
+     - bits 8:3
+
+The status is captured only behind ``done`` brought into the ``tck`` domain, so a data scan reads 0 before the first run and while a run is in progress.
 
 Scan
 ----
@@ -470,7 +548,7 @@ Scan
      - chain outputs, numbered as ``scan_in``
 
 Scan shift runs at 100 MHz on ``clk`` and ``reg_clk`` with ``test_mode`` set through the TAP's SCAN_MODE instruction.
-The chains, their lengths and their cells are listed in the chain list that the flow writes with the netlist.
+The chains, their lengths and their cells are listed in each level's chain list, which the DCU integration notes describe under Scan chains.
 In functional mode ``scan_en`` must be 0.
 
 Slice partition ports

@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the file list and log")
     parser.add_argument("--simulator", required=True, help="command that is run as: SIMULATOR -f FILELIST --top TOP")
     parser.add_argument("--plusarg", action="append", default=[], help="run-time argument of the testbench (+NAME=VALUE)")
+    parser.add_argument("--define", action="append", default=[], help="macro defined for every source, such as SRAM_STUCK_BIT")
     arguments = parser.parse_args()
 
     for path in arguments.netlist + [arguments.bench]:
@@ -59,11 +60,16 @@ def main():
         os.path.join(REPOSITORY, "rtl", "models", name) for name in os.listdir(os.path.join(REPOSITORY, "rtl", "models")))
     file_list = os.path.join(arguments.work, f"{arguments.top}.f")
     with open(file_list, "w") as listing:
-        listing.write(f"+incdir+{os.path.dirname(os.path.abspath(arguments.bench))}\n")
+        for folder in sorted({os.path.dirname(os.path.abspath(path)) for path in [arguments.bench] + macros}):
+            listing.write(f"+incdir+{folder}\n")
+        for name in arguments.define:
+            listing.write(f"+define+{name}\n")
         for path in cell_models(arguments.netlist, arguments.work) + macros + arguments.netlist + [arguments.bench]:
             listing.write(os.path.abspath(path) + "\n")
 
     # RUN
+    # Nothing is annotated, so every netlist run is zero-delay
+    print(f"note: {arguments.name} runs zero-delay on the final netlists, with no SDF and no parasitics annotated")
     start = time.time()
     log_path = os.path.join(arguments.work, f"{arguments.top}.log")
     command = arguments.simulator.split() + ["-f", file_list, "--top", arguments.top] + arguments.plusarg
@@ -75,6 +81,7 @@ def main():
         output = f"{problem}\n"
         status = 1
     with open(log_path, "w") as log:
+        log.write("note: zero-delay run, no SDF and no parasitics annotated\n")
         log.write(output)
 
     # VERDICT

@@ -1,4 +1,4 @@
-// Memory BIST through the TAP on the top's final netlist with its slices.
+// Memory BIST through the TAP on the top's final netlist with its slices, passing or with one failing SRAM.
 `timescale 1ps/1ps
 
 module top_bist_tb;
@@ -30,6 +30,16 @@ module top_bist_tb;
     logic [64:0]  status;
     longint       started;
     int           polls;
+    int           failing;
+    logic [55:0]  expected_map;
+
+    // +expect_fail=N names the one SRAM that a stuck bit makes fail
+    failing = -1;
+    void'($value$plusargs("expect_fail=%d", failing));
+    expected_map = (failing >= 0) ? 56'd1 << failing : 56'd0;
+    if (failing >= 0) begin
+      $display("note: SRAM %0d is to fail", failing);
+    end
 
     release_resets();
     repeat (8) @(posedge clk);
@@ -60,11 +70,17 @@ module top_bist_tb;
              status[0], polls, clk_cycles - started, status[1], status[2], status[8:3], status[64:9]);
     check("BIST status holds unknown bits", !$isunknown(status));
     check("BIST is not done", status[0] === 1'b1);
-    check("BIST does not report pass", status[1] === 1'b1);
     check("BIST reports aborted", status[2] === 1'b0);
-    check("BIST reports a failing SRAM index", status[8:3] === 6'd0);
+    if (failing < 0) begin
+      check("BIST does not report pass", status[1] === 1'b1);
+      check("BIST reports a failing SRAM index", status[8:3] === 6'd0);
+    end else begin
+      check("BIST reports pass with a stuck bit", status[1] === 1'b0);
+      check($sformatf("BIST reports index %0d, expected %0d", status[8:3], failing), status[8:3] === failing[5:0]);
+    end
     for (int sram = 0; sram < SRAMS; sram++) begin
-      check($sformatf("BIST reports SRAM %0d failing", sram), status[9 + sram] === 1'b0);
+      check($sformatf("BIST reports SRAM %0d as %s", sram, status[9 + sram] === 1'b1 ? "failing" : "passing"),
+            status[9 + sram] === expected_map[sram]);
     end
 
     if (failed > 0) begin
