@@ -296,15 +296,29 @@ slack-top: $(TOP_DIR)/eco.odb
 	scripts/check_stage.sh dcu_top eco $(TOP_DIR)/eco.log "setup hold drc"
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on each, one at a
-# time, and the project's own checks on the final layouts. It runs outside CI.
+# Every level from its sources to GDS, the sign-off command on each, and the
+# project's own checks on the final layouts. It runs outside CI. The slice's
+# whole run goes beside the top's layout, checks and whole run, because the
+# top's run takes hours and its levels check, which needs the slice's PASS on
+# the same GDS and RTL, comes at its end. Both runs use the same threads.
 SIGNOFF_ARGS ?= -j $(PNR_THREADS)
-SIGNOFF_STEPS := slice-layout top-layout handoff signoff-slice signoff-top slice-lec-final top-lec-final \
-  check-final-slice check-final-top group-slack-slice group-slack-top flat-timing netlist-sims
-.PHONY: signoff signoff-slice signoff-top
+# The slice's run has no prerequisites of its own here, so that the two makes
+# never check the same stamps at once.
+SIGNOFF_SLICE_STEPS := signoff-slice-built
+SIGNOFF_TOP_STEPS := top-layout check-power-sources handoff slice-lec-final top-lec-final check-final-slice \
+  check-final-top group-slack-slice group-slack-top flat-timing netlist-sims signoff-top
+.PHONY: signoff signoff-slice signoff-slice-built signoff-top
 signoff:
-	scripts/run_tests.sh $(SIGNOFF_STEPS)
+	@mkdir -p build/test
+	scripts/run_tests.sh slice-layout
+	scripts/run_tests.sh $(SIGNOFF_SLICE_STEPS) > build/test/signoff_slice.txt 2>&1 & slice=$$!; \
+	  scripts/run_tests.sh $(SIGNOFF_TOP_STEPS); top=$$?; \
+	  wait $$slice; slice_status=$$?; \
+	  cat build/test/signoff_slice.txt; \
+	  [ $$top -eq 0 ] && [ $$slice_status -eq 0 ]
 signoff-slice: $(SLICE_DIR)/final.gds
+	signoff run signoff/dcu_slice.toml $(SIGNOFF_ARGS)
+signoff-slice-built:
 	signoff run signoff/dcu_slice.toml $(SIGNOFF_ARGS)
 signoff-top: $(TOP_DIR)/final.gds
 	signoff run signoff/dcu_top.toml $(SIGNOFF_ARGS)

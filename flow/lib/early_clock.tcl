@@ -139,7 +139,7 @@ proc advance_clock_pins {pin_names offset_ps corner buffer_cells} {
 
 # Clock a hardened block's clock pin earlier by taking out buffers that the
 # tree builder strung in series on the pin's own branch, nearest the pin first,
-# while that brings the pin nearer the target shift. Only a buffer whose output feeds
+# while each one brings the pin nearer the target shift. Only a buffer whose output feeds
 # nothing but the next one on the branch is taken, so no other sink moves.
 proc advance_block_clock {pin_name shift_ps corner} {
   set block [ord::get_db_block]
@@ -178,9 +178,31 @@ proc advance_block_clock {pin_name shift_ps corner} {
     if {abs($shift - $delay - $shift_ps) > abs($shift - $shift_ps)} {
       break
     }
+
+    # A buffer that also split a long wire can leave the pin later without it,
+    # so it goes back in where it stood when the pin lands further off
+    set inst [$block findInst $candidate]
+    set master [[$inst getMaster] getName]
+    set units [$block getDbUnitsPerMicron]
+    lassign [$inst getLocation] x y
+    set loads {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
     remove_buffers $candidate
     estimate_parasitics -placement
+    set previous $shift
     set shift [expr {[clock_arrival_ps $pin_name $corner] - $start}]
+    if {abs($shift - $shift_ps) >= abs($previous - $shift_ps)} {
+      insert_buffer -load_pins [get_pins $loads] -buffer_cell $master -buffer_name early_clock_kept \
+        -net_name early_clock_kept -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+      estimate_parasitics -placement
+      set shift [expr {[clock_arrival_ps $pin_name $corner] - $start}]
+      puts [format "flow: early clock %s keeps %s: %.1f ps" $pin_name $candidate $shift]
+      break
+    }
     puts [format "flow: early clock %s without %s: %.1f ps" $pin_name $candidate $shift]
     if {$shift <= $shift_ps} {
       break
