@@ -30,6 +30,37 @@ The trial synthesis of the slice at 8 lanes gave 60,937 cells (18,161 flops), ag
 The cell count at 4 lanes was not recorded.
 The current RTL synthesizes to 63,715 cells (20,581 flops) at 8 lanes.
 
+The plan put the top at 28,000 cells, and it synthesizes to 41,501 (41,489 standard cells and 12 macros, 15,063 flops).
+The plan counted the output buffer's storage as SRAM and the result chain as two-entry skid buffers, but each output-buffer entry also keeps its beat in flops on the way in and out of the SRAMs, and each stop holds its own 512-bit data path.
+We keep the design as it is and correct the plan to about 41,500 cells, under the locked ceiling of 56,000.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+   * - output buffer (``u_buffer``)
+     - 16,545
+     - 5,848
+   * - result chain stops 1 to 3 (``u_stop1`` to ``u_stop3``)
+     - 14,282
+     - 6,336
+   * - result chain stop 0 (``u_stop0``)
+     - 2,103
+     - 1,048
+   * - registers and counters (``u_regs``)
+     - 5,287
+     - 1,412
+   * - port buffers and logic between the ports and the units
+     - 1,442
+     - 0
+   * - March C- engine, BIST control, TAP, register bridge and reset synchronizers
+     - 1,830
+     - 441
+
+A combinational cell is counted with the unit whose registers it feeds, in the top's synthesized netlist of commit e5e69da.
+
 The top's limits hold two figures from the testbench.
 
 .. list-table::
@@ -579,8 +610,8 @@ Power
 
 * Slice: M1 rails with M2 doubled over them, and M5 and M6 straps at a 5.4 um pitch. The M6 straps are the block's supply pins. The SRAMs' M4 supply bars are reached from the M5 straps over them.
 * Top: the same rails and straps where the top's cells stand, with VDD and VSS straps on M7 (0.544 um wide, a pair every 10.8 um) over the whole die. The M7 straps drop onto the slices' M6 pins.
-* M8 and M9 carry power only, in 1.6 um straps at a 50 um pitch that feed M7.
-* A bump of each rail stands where that rail's M8 and M9 straps cross, so each rail's bumps lie 50 um apart, with the other rail halfway between.
+* M8 and M9 carry power only, in 1.6 um straps, a VDD and VSS pair every 10 um, that feed M7.
+* Each rail's bumps stand on a 50 um lattice of their own on crossings of that rail's M9 and M8 straps, VDD from (8.0, 13.5) um and VSS 15 um east and 25 um north of it, 112 bumps per rail. Both rails then reach within 25 um of the east and west edges with 16 um pads inside the die.
 
 Static drop may be 3% per rail at 1.25 times the power of the all-lanes workload with four-record groups.
 Static drop scales with current, so that is 3% / 1.25 = 2.4% at the workload's power.
@@ -588,7 +619,12 @@ The drops of the two levels add, and we give 0.6% to the slice and 1.8% to the t
 
 SRAM power for IR analysis is 3 mW per 64x256 and 5 mW per 256x128, so 44 mW per slice and 40 mW for the output buffer.
 Cell power comes from the activity of the workload run.
-No IR analysis has been run yet.
+
+The upper straps are sized by the output buffer, whose 40 mW in the east column of about 105 x 352 um is 1.5 uA per um2, twice the die's average.
+A strap of resistance r per um that collects a current density J over a pitch p and is fed every L drops J p r L² / 8 at its middle.
+With the bumps 50 um apart, 1.6 um straps on M8 and M9 (0.25 ohm per um) drop 6.0 mV at a 50 um pitch and 1.2 mV at 10 um, and M7 (0.74 ohm per um) adds 3.9 mV over 50 um and 0.15 mV over 10 um.
+At 50 um the upper layers alone would take 10 of the top's 12.6 mV, so we set the pitch to 10 um and kept the width that the deck has passed.
+The slice measured 0.48% (run 12), and the top 1.19% on VDD and 1.06% on VSS (run 13).
 
 Port budgets
 ------------
@@ -664,8 +700,8 @@ Estimates and measured figures
      - 60,937 at 8 lanes (63,715 on the current RTL)
      - trial synthesis
    * - Top cells
-     - 28,000
-     - 41,325
+     - 28,000 in the first plan, 41,500 corrected
+     - 41,501 (the units' shares are given above)
      - top synthesis
    * - Slice outline
      - 151.3 x 292.8 um
@@ -697,5 +733,5 @@ Estimates and measured figures
      - ``tap_bist``
    * - Static IR drop
      - within 0.6% and 1.8%
-     - not run
-     - none
+     - slice 0.48%; top 1.19% on VDD and 1.06% on VSS
+     - runs 12 and 13

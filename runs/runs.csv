@@ -30,3 +30,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 09_top_route,2026-12-22,dcu_top,route,6.3,0.0,8.5,0,0,275600.0,69608,"Setup and hold repaired together on the routed wires with a 7 ps setup margin (3 ps: +4.1/+10.2, 10 ps: +10.2/+2.8). Area is the die."
 09_top_signoff,2026-12-22,dcu_top,sign-off,9.9,,1.1,,0,275600.0,69608,"Whole run on 09_top_route: every check that finished passed, slack 84 of 84 items in four modes. The capture-mode audit of constrained, exceptions and sdc hit the time-out at 60 minutes; run stopped. A second --only run without those three passed all it finished; ir, clocks, levels, goals, routing and record not judged."
 11_top_signoff,2026-12-23,dcu_top,sign-off,9.9,,1.1,,0,275600.0,69608,"Whole run on 09_top_route with --record: 26 passed; failed ir (VDD 2.65%, VSS 3.33% against 1.8%), clocks (port skew 48.8 ps at one lockup latch, SS) and levels (no passing whole run of the slice). A trial grid with M8 and M9 every 10 um gave 1.14% and 1.40%."
+12_slice_signoff,2026-12-23,dcu_slice,sign-off,25.2,,11.1,,0,48205.0,79129,"Whole run with --record on the slice of f39bb2b (GDS unchanged through e5e69da): SIGNOFF PASS, 28 passed. Port skew 21.7 ps, IR 0.48%, 74 minutes."
+13_top_ir,2026-12-23,dcu_top,sign-off ir,,,,,,275600.0,,"--only ir on the top of f39bb2b: VDD 1.19%, VSS 1.06% against 1.8% (run 11: 2.65%, 3.33%). M8 and M9 pairs every 10 um, VSS bumps 15 um east and 25 um north of VDD."
+15_top_route,2026-12-23,dcu_top,eco,6.6,0.0,2.3,,0,275600.0,66173,"Layout of 1b3abd0 (again at e5e69da): slices one series buffer early, ECO with 12 ps setup margin and mended hold. Stream inputs +10.6/+16.8 ps (top view), +21.4/+19.4 ps flat. Delay cells 15,399 (run 11: 15,891)."
+15_slice_route,2026-12-23,dcu_slice,eco,22.1,0.0,11.3,,0,48205.0,79129,"Stream pin registers -14 ps at SS routed. Delay cells 9,037 (run 11: 10,215)."
+18_sdc_crossings,2026-12-23,dcu_top,eco,-3.1,,12.8,,0,275600.0,66696,"Crossing exceptions from the launching registers: same path ends in every mode, audit queries faster, but synthesis and layout moved and did not close (ECO setup -3.1 ps); not kept."
