@@ -10,8 +10,12 @@ read_sdc $::env(FLOW_SDC)
 flow_hook eco
 
 # SETUP AND HOLD ON ROUTED WIRES
+# The port budgets take as their reference the register nearest the mean
+# clock arrival when the constraints are read, so they are read again once
+# the routed parasitics are in, as sign-off reads them
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -ext_model_file $rules -for_timing
+read_sdc $::env(FLOW_SDC)
 set before [eco_net_pins]
 set hold_margin 10.0
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
@@ -47,6 +51,7 @@ save_stage eco
 
 # ROUTED TIMING
 extract_parasitics -ext_model_file $rules -for_timing
+read_sdc $::env(FLOW_SDC)
 report_stage eco
 report_corners eco
 report_block_clocks eco

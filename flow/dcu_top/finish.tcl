@@ -36,6 +36,7 @@ write_sdc $out_dir/final.sdc
 
 # ROUTED TIMING
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+read_sdc $::env(FLOW_SDC)
 write_spef $out_dir/final.spef
 report_stage final
 report_corners final

@@ -19,6 +19,7 @@ save_stage route
 # ROUTED TIMING
 # The slack before the ECO stage, for the record
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+read_sdc $::env(FLOW_SDC)
 report_stage route
 report_corners route
 report_routing route $drc_report
