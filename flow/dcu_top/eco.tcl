@@ -31,8 +31,11 @@ repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 # LAST HOLD MISSES
 # Some registers behind a late clock gate take result_ready through a deep
 # cone that setup-critical paths share, and hold repair stops there at the
-# setup margin (RSZ-0064). They are mended one by one on their own cells.
-mend_hold 3.0 4.0 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+# setup margin (RSZ-0064). They are mended one by one on their own cells, up
+# to the full margin while 10 ps of setup stay, because flat timing counts
+# the budgets from the mean of every register, slices' too, which the early
+# slices pull some 9 ps ahead at FF.
+mend_hold 10.0 10.0 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set_dont_use $delay_cells
 detailed_placement
 check_placement
