@@ -174,7 +174,7 @@ The specification allows 3% static drop per rail at 1.25 times the workload's po
 Static drop scales with current, so that is 2.4% at the workload's power, and since the drops of the two levels add, it is shared as 0.6% for the slices and 1.8% for the top.
 The analysis takes the SRAMs at 3 mW per 64x256 and 5 mW per 256x128, which is 216 mW for the block's 32 and 24 macros.
 The cell power comes from the workload run's activity.
-The slice's drop was 0.48% in its whole sign-off run, and the top's 1.19% on VDD and 1.06% on VSS in a sign-off run of the IR check alone. The README's Status section names the runs.
+The slice's drop was 0.48% in its whole sign-off run. The top's was 1.19% on VDD and 1.06% on VSS with its own power alone, and 3.18% on each rail with the slices' power drawn through it, over its 1.8% share, so the top's grid is not yet signed off. The README's Status section names the runs.
 
 Programming
 -----------
@@ -233,7 +233,7 @@ Slice ``s`` takes bits ``24s`` to ``24s+23`` and the top's own chains bits 96 to
 Each chain ends in a lockup latch, and a latch also sits where a top chain changes clock.
 The TAP's flops are not in any chain.
 
-The figures below come from the chain lists traced from the routed layout of commit 1b3abd0.
+The figures below come from the chain lists traced from the routed layout of commit 5b41787.
 
 .. list-table::
    :header-rows: 1

@@ -624,7 +624,7 @@ The upper straps are sized by the output buffer, whose 40 mW in the east column 
 A strap of resistance r per um that collects a current density J over a pitch p and is fed every L drops J p r L² / 8 at its middle.
 With the bumps 50 um apart, 1.6 um straps on M8 and M9 (0.25 ohm per um) drop 6.0 mV at a 50 um pitch and 1.2 mV at 10 um, and M7 (0.74 ohm per um) adds 3.9 mV over 50 um and 0.15 mV over 10 um.
 At 50 um the upper layers alone would take 10 of the top's 12.6 mV, so we set the pitch to 10 um and kept the width that the deck has passed.
-The slice measured 0.48% (run 12), and the top 1.19% on VDD and 1.06% on VSS (run 13).
+The slice measured 0.48% (run 12). The top measured 1.19% on VDD and 1.06% on VSS with its own 98 mW (run 13), but 3.18% on each rail once the slices' 125.6 mW each are drawn through its grid (run 21), so the top's grid is not yet sized for the whole block.
 
 Port budgets
 ------------
@@ -733,5 +733,5 @@ Estimates and measured figures
      - ``tap_bist``
    * - Static IR drop
      - within 0.6% and 1.8%
-     - slice 0.48%; top 1.19% on VDD and 1.06% on VSS
-     - runs 12 and 13
+     - slice 0.48%; top 3.18% on each rail with the slices' power (1.19% and 1.06% without it)
+     - runs 12, 13 and 21

@@ -80,5 +80,5 @@ Result
      - 1.19%
      - 1.06%
 
-The slice's own drop (0.48% in run 12) comes on top, so the block reaches about 1.7% against the 2.4% allowed at the workload's power.
-The whole top run has not yet judged the grid; this run judged ``ir`` alone.
+This run took the top's own power alone (97.9 mW), because the slice had no sign-off run of its own yet and sign-off counts a hardened block with that run's power.
+With the slices' power, once run 12 existed, the same grid dropped 3.18% on each rail (run 21), so this result does not stand for the whole block.

@@ -29,7 +29,7 @@ Result
 
 In the slice's whole run (run 12) ``clocks`` passed with the worst port register at 21.7 ps, the latch ``scan_lockup_2_0``.
 At the top, the sign-off check reads its port registers from the timing audits, so it has not judged the new layout yet.
-A session of our own on the routed top of commit 1b3abd0, with the sign-off helper's mean of all clock sinks and the flow's extraction, gave the chain-end latches these offsets from the mean (the other port registers stay within 9.6 ps):
+A session of our own on the routed top of commit 1b3abd0, with the sign-off helper's mean of all clock sinks and the flow's extraction, gave the chain-end latches these offsets from the mean (the other port registers stay within 9.6 ps), and the top of commit 5b41787 gave the same to 0.1 ps:
 
 .. list-table::
    :header-rows: 1

@@ -16,7 +16,7 @@ The delay cells take about 2.5 times as long at SS as at FF (``HB3xp67``: 80 ps 
 What we tried
 -------------
 
-Each row is a full rebuild of the layouts from the same RTL; "top view" is the top's own timing with the slices' Liberty views and the flow's extraction, "flat" is ``make flat-timing`` (stream inputs only, worst mode).
+Each row is a full rebuild of the layouts from the same RTL; "top view" is the top's own timing with the slices' Liberty views and the flow's extraction (from row 7 on with the constraints read after extraction, and in row 8 one corner a session, as sign-off does), "flat" is ``make flat-timing`` (stream inputs only, worst mode).
 
 .. list-table::
    :header-rows: 1
@@ -57,9 +57,19 @@ Each row is a full rebuild of the layouts from the same RTL; "top view" is the t
      - 9,037 / 15,399
      - kept, with the last hold misses mended
    * - 6: as 5, with the ECO stage mending the last hold misses (commit 1b3abd0)
-     - +10.6 / +16.8 ps
+     - +10.6 / +16.8 ps; sign-off's own timing -6.7 ps of setup
      - +21.4 / +19.4 ps
      - 9,037 / 15,399
+     - dropped: the ECO stage counted the budgets from another register than sign-off (run 20)
+   * - 7: as 6, the ECO stage reading the constraints again after extraction (commit 1d853fc)
+     - +11.3 / +17.2 ps (SS and FF in one session); sign-off's ``slack`` passed at +2.9 and +4.5 ps
+     - +32.0 / +10.5 ps, other hold -3.6 ps
+     - 9,037 / not counted
+     - dropped: flat hold failed behind ``result_ready``
+   * - 8: as 7, mending those hold misses up to 10 ps (commit 5b41787)
+     - +10.9 / +17.0 ps
+     - +31.8 / +10.7 ps
+     - 9,037 / 14,154
      - the layout now in use
 
 The slice's pin registers are moved by ``advance_clock_pins`` (``flow/lib/early_clock.tcl``): after the tree, every branch that leaves the way from the root to the two pin gates gets one buffer, level by level from the gates up, until the registers reach the target.
@@ -69,14 +79,14 @@ At the top, ``advance_block_clock`` takes out one buffer that the tree builder s
 Result
 ------
 
-On the layout of commit 1b3abd0 every flat session passes, with the stream inputs at +21.4 ps of setup and +19.4 ps of hold in func, capture and bist (shift leaves them untimed), and the whole top at +12.1 ps and +4.9 ps.
-In the top view the stream inputs keep +10.6 ps and +16.8 ps.
-The slice has 1,178 fewer delay cells (9,037), and the top 492 fewer (15,399), so the window was not bought with padding.
-The top's routed cells fell from 69,608 to 66,173.
+On the layout of commit 5b41787 every flat session passes, with the stream inputs at +31.8 ps of setup and +10.7 ps of hold in func, capture and bist (shift leaves them untimed), and the whole top at +17.8 ps and +0.2 ps.
+In the top's own timing, read as sign-off reads it but with the flow's extraction, the stream inputs keep +10.9 ps and +17.0 ps.
+Sign-off's extraction puts them about 9 ps later (run 20), so at sign-off the setup side is expected near +2 ps, under the 10 ps asked for; the README gives sign-off's figure.
+The slice has 1,178 fewer delay cells (9,037), and the top 1,737 fewer (14,154), so the window was not bought with padding.
+The top's routed cells fell from 69,608 to 65,169.
 
 The hold margin stays at 10 ps in both levels.
-Flat timing reads hold inside the slices at +11.3 ps against +11.1 ps in the slice's own sign-off run, so the flat view costs nothing inside the block; at the stream pins the top view is 2.6 ps more pessimistic than flat timing.
-The setup figure at sign-off comes from the next whole run of the top; at +10.6 ps in the flow's view it leaves under 1 ps over the 10 ps target.
+Flat timing reads hold inside the slices at +10.7 ps against +11.1 ps in the slice's own sign-off run, so the flat view costs under 1 ps inside the block.
 The ``make flat-timing`` sessions now report ``stream_wns_ps`` and fail under 10 ps; on the layout of commit f39bb2b they failed as they should, at +4.7 ps.
 
 Not explained: in attempt 3 the window narrowed although the pin registers were another 12 ps earlier. The slice still took about one delay cell per input, and we did not trace the top's side of it.

@@ -2,7 +2,7 @@ Netlist simulations and hand-off views
 ======================================
 
 Date: 2026-12-23.
-``make netlist-sims`` and ``make handoff`` on the final netlists and databases of commit 1b3abd0, which commit e5e69da rebuilds unchanged (the top's ``final.def`` and the slice's GDS are the same byte for byte).
+``make netlist-sims`` and ``make handoff`` on the final netlists and databases of commit 1b3abd0, and again on those of commit 5b41787 with the same results; the figures below are from commit 5b41787, whose slice is the same as in 1b3abd0 byte for byte.
 Every simulation runs zero-delay: the kit's cell models are read with their timing paths off, and no SDF and no parasitics are annotated.
 Each log says so in its first line.
 
@@ -17,7 +17,7 @@ Each log says so in its first line.
      - 24 of 24 chains, 26 s
    * - ``shift-top``
      - the same through all 104 chains of the top with the four slices' netlists
-     - 104 of 104 chains, 304 s
+     - 104 of 104 chains, 361 s
    * - ``reset-slice``, ``reset-top``
      - no control output unknown after reset, from four states
      - 966 and 9,605 checks passed
@@ -40,7 +40,7 @@ Each log says so in its first line.
 The stuck bit lives in a copy of the SRAM model under ``tests/netlist/models``, chosen by the define ``SRAM_STUCK_BIT`` and a run-time argument that names the instance, so the design and its models are untouched.
 Each new simulation was seen to fail on a bad input: ``tap-top`` on a top netlist with one slice's ``test_mode`` tied to 0 (3 checks failed), and ``bist-fail-staging`` with the good SRAM models (BIST reported a pass, 3 checks failed).
 
-``make handoff`` wrote both levels' views in 2 minutes 27 seconds and read them back:
+``make handoff`` wrote both levels' views in about 2.5 minutes and read them back:
 
 .. code-block:: text
 

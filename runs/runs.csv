@@ -35,4 +35,6 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 15_top_route,2026-12-23,dcu_top,eco,6.6,0.0,2.3,,0,275600.0,66173,"Layout of 1b3abd0 (again at e5e69da): slices one series buffer early, ECO with 12 ps setup margin and mended hold. Stream inputs +10.6/+16.8 ps (top view), +21.4/+19.4 ps flat. Delay cells 15,399 (run 11: 15,891)."
 15_slice_route,2026-12-23,dcu_slice,eco,22.1,0.0,11.3,,0,48205.0,79129,"Stream pin registers -14 ps at SS routed. Delay cells 9,037 (run 11: 10,215)."
 18_sdc_crossings,2026-12-23,dcu_top,eco,-3.1,,12.8,,0,275600.0,66696,"Crossing exceptions from the launching registers: same path ends in every mode, audit queries faster, but synthesis and layout moved and did not close (ECO setup -3.1 ps); not kept."
-19_netlist_sims,2026-12-23,both,netlist simulation,,,,,,,,"Zero-delay on the netlists of 1b3abd0: shift 24/24 and 104/104 chains, reset, BIST pass, TAP 16 codes, BIST failure runs for SRAMs 18, 35 and 54; make handoff and its read-back check pass at both levels."
+19_netlist_sims,2026-12-23,both,netlist simulation,,,,,,,,"Zero-delay on the netlists of 1b3abd0 and 5b41787: shift 24/24 and 104/104 chains, reset, BIST pass, TAP 16 codes, BIST failure runs for SRAMs 18, 35 and 54; make handoff and its read-back check pass at both levels."
+20_flow_vs_signoff,2026-12-23,dcu_top,sign-off slack,2.9,,4.5,,,275600.0,65168,"Layout of 1d853fc, the ECO stage reading the constraints again after extraction: --only slack 84 of 84. On 1b3abd0 sign-off had read -6.7 ps where the flow read +10.6 ps."
+21_top_checks,2026-12-23,dcu_top,sign-off checks,3.2,,6.3,,,275600.0,65169,"Layout of 5b41787, checks alone: slack 84/84, electrical, corners, lvs, placement, grid, macros, crossings, structure, size pass; ir fails at 3.18% per rail with the slices' 125.6 mW each. drc, routing and the audits not judged."
