@@ -32,7 +32,10 @@ Static IR drop
 Run 13 had passed it at 1.19% and 1.06%, but its power was the top's own 98 mW, because the slice had no run of its own then, and sign-off counts a hardened block with its own run's power.
 With the slices' 125.6 mW each from run 12 the top's grid carries 600 mW, and the drop is 3.18% on each rail, against the top's share of 1.8%.
 The worst node of each rail is a slice's own node at its centre: the solver's voltage list gives one node for each slice, on M1, and none for its 56 pin shapes on M6.
-We have not yet traced how the solver spreads a slice's current over its pins, or how much of the 22 mV lies in the top's M7 straps and the vias onto the slice pins, so neither the cause nor a fix is known.
+We have not yet traced how the solver spreads a slice's current over its pins, so the cause is not known.
+An estimate of our own points at the bumps: over a slice the current density is about 3.7 uA per um2, so each bump feeds some 9 mA, and it enters one 1.6 um M9 strap at three points (0.25 ohm per um).
+Half of it leaving each way over the first 10 um to the next M8 crossing already drops about 12 mV, while the M7 straps and the vias onto the slice pins come to under 1 mV.
+If that holds, the fix lies in the bump landings (a wide M9 land for each bump, with the other rail's straps kept clear of it) rather than in the mesh pitch.
 ``signoff/pending`` lists ``dcu_top:ir`` with these figures, and the specification's derivation in its Power section covers only the output buffer's share.
 
 Not judged here: ``drc`` and ``routing``, which were still running when this record was written, and the audits behind ``clocks``, ``exceptions``, ``constrained`` and ``sdc``, which only the whole run makes.
