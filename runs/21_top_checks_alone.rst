@@ -14,6 +14,7 @@ The top's whole run takes about 5 hours 40 minutes, so the layout of commit 5b41
    PASS  grid         7 of 7 items passed
    PASS  lvs          7 of 7 items passed
    PASS  macros       11 of 11 items passed
+   PASS  routing      6 of 6 items passed
    FAIL  ir           0 of 2 items passed
          fail drop/VDD: 3.1813 % (at most 1.8), 22.3 mV at u_slice0 (79.704, 155.877)
          fail drop/VSS: 3.1774 % (at most 1.8), 22.2 mV at u_slice3 (587.736, 155.493)
@@ -38,4 +39,4 @@ Half of it leaving each way over the first 10 um to the next M8 crossing already
 If that holds, the fix lies in the bump landings (a wide M9 land for each bump, with the other rail's straps kept clear of it) rather than in the mesh pitch.
 ``signoff/pending`` lists ``dcu_top:ir`` with these figures, and the specification's derivation in its Power section covers only the output buffer's share.
 
-Not judged here: ``drc`` and ``routing``, which were still running when this record was written, and the audits behind ``clocks``, ``exceptions``, ``constrained`` and ``sdc``, which only the whole run makes.
+Not judged here: ``drc``, which had covered 248 of its 569 windows in 45 minutes when this record was written, and the audits behind ``clocks``, ``exceptions``, ``constrained`` and ``sdc``, which only the whole run makes.
