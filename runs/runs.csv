@@ -37,4 +37,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 18_sdc_crossings,2026-12-23,dcu_top,eco,-3.1,,12.8,,0,275600.0,66696,"Crossing exceptions from the launching registers: same path ends in every mode, audit queries faster, but synthesis and layout moved and did not close (ECO setup -3.1 ps); not kept."
 19_netlist_sims,2026-12-23,both,netlist simulation,,,,,,,,"Zero-delay on the netlists of 1b3abd0 and 5b41787: shift 24/24 and 104/104 chains, reset, BIST pass, TAP 16 codes, BIST failure runs for SRAMs 18, 35 and 54; make handoff and its read-back check pass at both levels."
 20_flow_vs_signoff,2026-12-23,dcu_top,sign-off slack,2.9,,4.5,,,275600.0,65168,"Layout of 1d853fc, the ECO stage reading the constraints again after extraction: --only slack 84 of 84. On 1b3abd0 sign-off had read -6.7 ps where the flow read +10.6 ps."
-21_top_checks,2026-12-23,dcu_top,sign-off checks,3.2,,6.3,,,275600.0,65169,"Layout of 5b41787, checks alone: slack 84/84, electrical, corners, X"
+21_top_checks,2026-12-23,dcu_top,sign-off checks,3.2,,6.3,,,275600.0,65169,"Layout of 5b41787, checks alone: slack 84/84, electrical, corners, lvs, routing, placement, grid, macros, crossings, structure, size pass; ir fails at 3.18% per rail with the slices' 125.6 mW each. drc unfinished, audits not run."
