@@ -248,9 +248,9 @@ check-top: $(TOP_DIR)/place.odb
 	@tail -1 $(TOP_DIR)/check_floorplan.log
 
 # POWER SOURCES
-# The top's sign-off configuration lists the bump feed points of its floorplan
+# The top's sign-off configuration lists the bump feed points of its ECO stage
 .PHONY: check-power-sources
-check-power-sources: $(TOP_DIR)/floorplan.odb
+check-power-sources: $(TOP_DIR)/eco.odb
 	python3 scripts/power_sources.py $(TOP_DIR)/reports/power_sources.txt signoff/dcu_top.toml --check
 
 # FINAL CHECK

@@ -41,7 +41,7 @@ def table(net, points):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("listing", help="reports/power_sources.txt of the top's floorplan")
+    parser.add_argument("listing", help="reports/power_sources.txt of the top's ECO stage")
     parser.add_argument("config", help="the top's sign-off configuration")
     parser.add_argument("--check", action="store_true", help="fail if the configuration differs")
     arguments = parser.parse_args()

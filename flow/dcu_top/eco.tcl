@@ -3,11 +3,175 @@ source flow/dcu_top/settings.tcl
 source flow/lib/figures.tcl
 source flow/dcu_top/figures.tcl
 source flow/lib/eco.tcl
+source flow/lib/mesh.tcl
 
 read_db $out_dir/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 flow_hook eco
+
+# UPPER MESH
+# The floorplan's M8 and M9 mesh, a VDD and VSS pair every 10 um, carries the
+# slices' current to the bumps through too few straps. It is drawn again here
+# at twice the density, since M8 and M9 carry supplies alone and no cell or
+# signal wire moves for it. Each slice also gets a VDD and VSS pair of M7
+# straps over its centre line, where sign-off loads a hardened block's
+# current onto the middle of each of its M6 pin bars.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set core [$block getCoreArea]
+set m7 [$tech findLayer M7]
+set m8 [$tech findLayer M8]
+set m9 [$tech findLayer M9]
+set half [expr {[mesh_um $mesh_strap] / 2}]
+set centre_half [expr {[mesh_um [lindex $m7_strap 0]] / 2}]
+set centre_offset [expr {[mesh_um [expr {$centre_gap / 2}]] + $centre_half}]
+lassign $bump_origin bump_x bump_y
+lassign $bump_shift shift_x shift_y
+set phases [dict create VDD [list $bump_x $bump_y] VSS [list [expr {$bump_x + $shift_x}] [expr {$bump_y + $shift_y}]]]
+set mesh [dict create]
+foreach net_name {VDD VSS} side {-1 1} {
+  set net [$block findNet $net_name]
+  set bar_via [mesh_template $net M6]
+  set m7_via [mesh_via [mesh_template $net M7] [lindex $m7_strap 0] $mesh_strap 1]
+  set m8_via [mesh_via [mesh_template $net M8] $mesh_strap $mesh_strap 0]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        if {[[$via getBottomLayer] getName] in {M7 M8}} {
+          odb::dbSBox_destroy $box
+        }
+      } elseif {[[$box getTechLayer] getName] in {M8 M9}} {
+        odb::dbSBox_destroy $box
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+
+  # Straps
+  lassign [dict get $phases $net_name] phase_x phase_y
+  set horizontals {}
+  for {set y [mesh_um [expr {fmod($phase_y, $mesh_pitch)}]]} {$y + $half <= [$core yMax]} {incr y [mesh_um $mesh_pitch]} {
+    if {$y - $half >= [$core yMin]} {
+      lappend horizontals [odb::dbSBox_create $swire $m8 [$core xMin] [expr {$y - $half}] [$core xMax] [expr {$y + $half}] STRIPE]
+    }
+  }
+  set verticals {}
+  for {set x [mesh_um [expr {fmod($phase_x, $mesh_pitch)}]]} {$x + $half <= [$core xMax]} {incr x [mesh_um $mesh_pitch]} {
+    if {$x - $half >= [$core xMin]} {
+      lappend verticals [odb::dbSBox_create $swire $m9 [expr {$x - $half}] [$core yMin] [expr {$x + $half}] [$core yMax] STRIPE]
+    }
+  }
+
+  # Slice centre straps
+  set others [concat [mesh_boxes [$block findNet VDD] M7 vertical] [mesh_boxes [$block findNet VSS] M7 vertical]]
+  foreach slice [$block getInsts] {
+    if {[[$slice getMaster] getName] ne "dcu_slice"} {
+      continue
+    }
+    set outline [$slice getBBox]
+    set x [expr {([$outline xMin] + [$outline xMax]) / 2 + $side * $centre_offset}]
+    set low [expr {$x - $centre_half}]
+    set high [expr {$x + $centre_half}]
+    set clash ""
+    foreach box $others {
+      if {[$box xMax] + [mesh_um $centre_clearance] > $low && [$box xMin] - [mesh_um $centre_clearance] < $high
+          && [$box yMax] > [$outline yMin] && [$box yMin] < [$outline yMax]} {
+        set clash [[$box getSWire] getNet]
+      }
+    }
+    if {$clash ne ""} {
+      puts "flow: eco no $net_name centre strap on [$slice getName], beside a [$clash getName] strap"
+      continue
+    }
+    odb::dbSBox_create $swire $m7 $low [$outline yMin] $high [$outline yMax] STRIPE
+    foreach iterm [$slice getITerms] {
+      if {[[$iterm getMTerm] getName] ne $net_name} {
+        continue
+      }
+      foreach shape [$iterm getGeometries] {
+        lassign $shape layer rect
+        if {[$layer getName] eq "M6"} {
+          odb::dbSBox_create $swire $bar_via $x [expr {([$rect yMin] + [$rect yMax]) / 2}] STRIPE
+        }
+      }
+    }
+  }
+
+  # Pins
+  # The grid's pins at the die's west and east edges end the M8 straps, so
+  # they follow the straps
+  foreach bterm [$net getBTerms] {
+    set kept {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M8"} {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $kept {
+      odb::dbBox_create $bpin {*}$box
+    }
+    set edge [mesh_um 0.04]
+    foreach strap $horizontals {
+      odb::dbBox_create $bpin $m8 [$strap xMin] [$strap yMin] [expr {[$strap xMin] + $edge}] [$strap yMax]
+      odb::dbBox_create $bpin $m8 [expr {[$strap xMax] - $edge}] [$strap yMin] [$strap xMax] [$strap yMax]
+    }
+    $bpin setPlacementStatus FIRM
+  }
+
+  # Vias
+  set m7_count [mesh_connect $swire $m7_via [mesh_boxes $net M7 vertical] $horizontals]
+  set m8_count [mesh_connect $swire $m8_via $verticals $horizontals]
+  puts "flow: eco mesh $net_name M8 [llength $horizontals] M9 [llength $verticals] V7 $m7_count V8 $m8_count"
+  dict set mesh $net_name [list $verticals $horizontals]
+}
+
+# BUMPS
+# A bump of each rail stands on its own 50 um lattice of crossings of that
+# rail's M9 and M8 straps. Its 16 um pad lands on every M9 strap of the rail
+# underneath, and sign-off sees each landing as three feed points.
+set bumps [open $out_dir/reports/bumps.txt w]
+set sources [open $out_dir/reports/power_sources.txt w]
+puts $bumps "# net layer x y (um)"
+puts $sources "# net layer x y (um)"
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set reach [expr {$bump_pad / 2 - $mesh_strap / 2}]
+set spread [expr {$bump_pad / 2 - $mesh_strap}]
+foreach net_name {VDD VSS} {
+  lassign [dict get $phases $net_name] phase_x phase_y
+  lassign [dict get $mesh $net_name] verticals horizontals
+  set columns [lmap box $verticals { expr {([$box xMin] + [$box xMax]) / 2 / $dbu} }]
+  set rows [lmap box $horizontals { expr {([$box yMin] + [$box yMax]) / 2 / $dbu} }]
+  foreach column $columns {
+    if {abs(fmod($column - $phase_x + 1000 * $bump_pitch, $bump_pitch)) > 0.001} {
+      continue
+    }
+    foreach row $rows {
+      if {abs(fmod($row - $phase_y + 1000 * $bump_pitch, $bump_pitch)) > 0.001} {
+        continue
+      }
+      puts $bumps [format "%s M9 %.3f %.3f" $net_name $column $row]
+      foreach landing $columns {
+        if {abs($landing - $column) > $reach + 0.001} {
+          continue
+        }
+        foreach offset [list -$spread 0.0 $spread] {
+          puts $sources [format "%s M9 %.3f %.3f" $net_name $landing [expr {$row + $offset}]]
+        }
+      }
+    }
+  }
+}
+close $bumps
+close $sources
 
 # SETUP AND HOLD ON ROUTED WIRES
 # The port budgets take as their reference the register nearest the mean
@@ -39,6 +203,7 @@ mend_hold 10.0 10.0 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 set_dont_use $delay_cells
 detailed_placement
 check_placement
+
 eco_release_nets $before
 global_route -end_incremental
 

@@ -6,9 +6,8 @@ set_voltage_domain -power VDD -ground VSS
 # CORE GRID
 # Rails on M1 and M2 with M5 and M6 straps where the top's own cells stand,
 # as in the slices. M7 runs over everything and lands on the slices' M6 pins,
-# and the M8 and M9 mesh under the bumps feeds it. That mesh is five times
-# denser than the bumps, because the output buffer's SRAMs draw most of the
-# top's current at the east end and M7 alone dropped too much on the way.
+# and an M8 and M9 mesh feeds it. The ECO stage replaces that mesh by the
+# final one at twice the density, with the bumps.
 define_pdn_grid -name core
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -45,60 +44,3 @@ define_pdn_grid -name sram -macro -cells fakeram_256x128 -orient {R0 R180 MX MY}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
-
-# BUMPS
-# A bump of each rail stands on every fifth crossing of that rail's M9 and M8
-# straps, on its own 50 um lattice.
-# A bump feeds its strap over a 16 um pad, which sign-off sees as three feed
-# points 8 um apart on the strap.
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set bumps [open $out_dir/reports/bumps.txt w]
-set sources [open $out_dir/reports/power_sources.txt w]
-puts $bumps "# net layer x y (um)"
-puts $sources "# net layer x y (um)"
-proc on_bump_lattice {position phase pitch} {
-  set remainder [expr {fmod($position - $phase + $pitch + 0.001, $pitch)}]
-  return [expr {$remainder >= 0.0 && $remainder < 0.002}]
-}
-
-lassign $bump_shift shift_x shift_y
-set phases [list VDD [list $bump_x $bump_y] VSS [list [expr {$bump_x + $shift_x}] [expr {$bump_y + $shift_y}]]]
-foreach net_name {VDD VSS} {
-  lassign [dict get $phases $net_name] phase_x phase_y
-  set straps {}
-  set rows {}
-  foreach swire [[$block findNet $net_name] getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      set layer [[$box getTechLayer] getName]
-      set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
-      if {$layer eq "M9" && [$box getDX] < [$box getDY] && [on_bump_lattice $x $phase_x $bump_pitch]} {
-        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}] \
-          [expr {[$box yMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
-      } elseif {$layer eq "M8" && [$box getDX] > [$box getDY] && [on_bump_lattice $y $phase_y $bump_pitch]} {
-        lappend rows [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
-      }
-    }
-  }
-  foreach strap [lsort -real -index 0 $straps] {
-    lassign $strap x low high
-    foreach y [lsort -real -unique $rows] {
-      if {$y < $low || $y > $high} {
-        continue
-      }
-      puts $bumps [format "%s M9 %.3f %.3f" $net_name $x $y]
-      foreach offset {-8.0 0.0 8.0} {
-        set point [expr {$y + $offset}]
-        if {$point >= $low && $point <= $high} {
-          puts $sources [format "%s M9 %.3f %.3f" $net_name $x $point]
-        }
-      }
-    }
-  }
-}
-close $bumps
-close $sources

@@ -33,15 +33,22 @@ set north_layers {M3}
 set east_layers {M4 M6}
 
 # POWER
-# Bumps of each rail stand 50 um apart. The VSS lattice sits 15 um east and
-# 25 um north of the VDD lattice, so both rails reach within 25 um of the east
-# and west edges with their 16 um pads inside the die.
+# Bumps of each rail stand 50 um apart. The VSS lattice sits 12.5 um east and
+# 22.5 um north of the VDD lattice, on VSS straps of the final mesh, so both
+# rails reach within 25 um of the east and west edges with their 16 um pads
+# inside the die. The floorplan's M8 and M9 mesh serves placement and routing,
+# and the ECO stage draws the final one.
 set bump_pitch 50.0
 set bump_origin {8.0 13.5}           ;# first VDD bump, x and y
-set bump_shift {15.0 25.0}           ;# VSS lattice from the VDD lattice
+set bump_shift {12.5 22.5}           ;# VSS lattice from the VDD lattice
 set m7_strap {0.544 10.8}            ;# width and pitch of a VDD and VSS pair
 set upper_strap 1.6                  ;# M8 and M9
 set upper_pitch 10.0                 ;# M8 and M9, a VDD and VSS pair
+set mesh_strap 1.5                   ;# M8 and M9 after routing
+set mesh_pitch 5.0                   ;# M8 and M9 after routing, a VDD and VSS pair
+set centre_gap 0.36                  ;# between a slice's centre straps
+set centre_clearance 0.2             ;# from a centre strap to any other M7 strap
+set bump_pad 16.0
 
 # PLACEMENT
 set place_density 0.45
