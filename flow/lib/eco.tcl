@@ -80,6 +80,38 @@ proc mend_hold {hold_target setup_floor buffer_cells} {
   foreach pin [lsort -unique [lmap end $ends { get_full_name [$end pin] }]] {
     lassign [slack_at $pin] hold setup
 
+    # THE CAPTURING FLOP
+    # A flop of another size or flavour has another hold time and loads the
+    # data net differently. The best one stays while setup at its data pin and
+    # both slacks at its output keep their floors.
+    set flop [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+    set best [$flop getMaster]
+    set launch [lindex [get_pins -of_objects [get_cells -of_objects [get_pins $pin]] -filter "direction==output"] 0]
+    if {[$best isSequential] && $launch ne ""
+        && [regexp {^(.*x)[0-9]+(_ASAP7_75t_)[A-Z]+$} [$best getName] -> base kit]} {
+      lassign [slack_at [get_full_name $launch]] launch_hold launch_setup
+      set launch_hold_floor [expr {min($launch_hold, $hold_target)}]
+      set launch_setup_floor [expr {min($launch_setup, $setup_floor)}]
+      foreach library [$db getLibs] {
+        foreach master [$library getMasters] {
+          set name [$master getName]
+          if {$master eq $best || ![regexp "^$base\[0-9\]+$kit\[A-Z\]+\$" $name] || $name in $::env(FLOW_DONT_USE)} {
+            continue
+          }
+          set previous [$flop getMaster]
+          $flop swapMaster $master
+          lassign [slack_at $pin] new_hold new_setup
+          lassign [slack_at [get_full_name $launch]] new_launch_hold new_launch_setup
+          if {$new_hold > $hold && $new_setup >= $setup_floor
+              && $new_launch_hold >= $launch_hold_floor && $new_launch_setup >= $launch_setup_floor} {
+            lassign [list $new_hold $new_setup $master] hold setup best
+          }
+          $flop swapMaster $previous
+        }
+      }
+      $flop swapMaster $best
+    }
+
     # SLOWER FLAVOURS
     foreach inst [own_hold_cells $pin] {
       foreach {fast slow} {_SL _L _L _R} {
