@@ -163,18 +163,18 @@ The static IR-drop figures assume one supply connection per bump site on the fol
      - (8 + 50 i, 13.5 + 50 j)
      - 16 x 7 = 112
    * - VSS
-     - (23 + 50 i, 38.5 + 50 j)
+     - (20.5 + 50 i, 36 + 50 j)
      - 16 x 7 = 112
 
-Each rail's bumps are therefore 50 um apart, and the VSS grid sits 15 um east and 25 um north of the VDD grid, so both rails reach within 25 um of the east and west edges.
-Each bump lands on a crossing of its rail's M9 and M8 straps, which run as VDD and VSS pairs every 10 um.
+Each rail's bumps are therefore 50 um apart, and the VSS grid sits 12.5 um east and 22.5 um north of the VDD grid, so both rails reach within 25 um of the east and west edges.
+Each bump lands on a crossing of its rail's M9 and M8 straps, which run as 1.5 um VDD and VSS pairs every 5 um, and its 16 um pad covers three M9 straps of its rail.
 A chip that feeds the block otherwise must repeat the IR analysis.
 
 The specification allows 3% static drop per rail at 1.25 times the workload's power.
 Static drop scales with current, so that is 2.4% at the workload's power, and since the drops of the two levels add, it is shared as 0.6% for the slices and 1.8% for the top.
 The analysis takes the SRAMs at 3 mW per 64x256 and 5 mW per 256x128, which is 216 mW for the block's 32 and 24 macros.
 The cell power comes from the workload run's activity.
-The slice's drop was 0.48% in its whole sign-off run. The top's was 1.19% on VDD and 1.06% on VSS with its own power alone, and 3.18% on each rail with the slices' power drawn through it, over its 1.8% share, so the top's grid is not yet signed off. The README's Status section names the runs.
+The slice's drop was 0.48% in its whole sign-off run, and the top's 1.37% on VDD and 1.47% on VSS with the slices' power drawn through it, within its 1.8% share. The top's figure comes from its IR check run alone, not yet from a whole run. The README's Status section names the runs.
 
 Programming
 -----------

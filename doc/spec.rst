@@ -610,8 +610,9 @@ Power
 
 * Slice: M1 rails with M2 doubled over them, and M5 and M6 straps at a 5.4 um pitch. The M6 straps are the block's supply pins. The SRAMs' M4 supply bars are reached from the M5 straps over them.
 * Top: the same rails and straps where the top's cells stand, with VDD and VSS straps on M7 (0.544 um wide, a pair every 10.8 um) over the whole die. The M7 straps drop onto the slices' M6 pins.
-* M8 and M9 carry power only, in 1.6 um straps, a VDD and VSS pair every 10 um, that feed M7.
-* Each rail's bumps stand on a 50 um lattice of their own on crossings of that rail's M9 and M8 straps, VDD from (8.0, 13.5) um and VSS 15 um east and 25 um north of it, 112 bumps per rail. Both rails then reach within 25 um of the east and west edges with 16 um pads inside the die.
+* M8 and M9 carry power only. The floorplan draws them in 1.6 um straps, a VDD and VSS pair every 10 um, for placement and routing. The ECO stage replaces them by the final mesh of 1.5 um straps, a pair every 5 um, which is the densest that the deck's 1 um spacing between wide straps allows.
+* Each slice has a VDD and VSS pair of M7 straps over its centre line, 0.36 um apart, on its M6 pins. Where a grid strap of M7 already stands there (VSS over slice 1), that strap serves.
+* Each rail's bumps stand on a 50 um lattice of their own on crossings of that rail's M9 and M8 straps, VDD from (8.0, 13.5) um and VSS 12.5 um east and 22.5 um north of it, 112 bumps per rail. Both rails then reach within 25 um of the east and west edges with 16 um pads inside the die. A pad lands on the three M9 straps of its rail underneath.
 
 Static drop may be 3% per rail at 1.25 times the power of the all-lanes workload with four-record groups.
 Static drop scales with current, so that is 3% / 1.25 = 2.4% at the workload's power.
@@ -620,11 +621,17 @@ The drops of the two levels add, and we give 0.6% to the slice and 1.8% to the t
 SRAM power for IR analysis is 3 mW per 64x256 and 5 mW per 256x128, so 44 mW per slice and 40 mW for the output buffer.
 Cell power comes from the activity of the workload run.
 
-The upper straps are sized by the output buffer, whose 40 mW in the east column of about 105 x 352 um is 1.5 uA per um2, twice the die's average.
+The upper straps were first sized by the output buffer, whose 40 mW in the east column of about 105 x 352 um is 1.5 uA per um2, twice the die's average.
 A strap of resistance r per um that collects a current density J over a pitch p and is fed every L drops J p r L² / 8 at its middle.
 With the bumps 50 um apart, 1.6 um straps on M8 and M9 (0.25 ohm per um) drop 6.0 mV at a 50 um pitch and 1.2 mV at 10 um, and M7 (0.74 ohm per um) adds 3.9 mV over 50 um and 0.15 mV over 10 um.
-At 50 um the upper layers alone would take 10 of the top's 12.6 mV, so we set the pitch to 10 um and kept the width that the deck has passed.
-The slice measured 0.48% (run 12). The top measured 1.19% on VDD and 1.06% on VSS with its own 98 mW (run 13), but 3.18% on each rail once the slices' 125.6 mW each are drawn through its grid (run 21), so the top's grid is not yet sized for the whole block.
+That mesh measured 1.19% on VDD and 1.06% on VSS with the top's own 98 mW (run 13), but 3.18% once the slices' 125.6 mW each were drawn through it (run 21).
+
+Sign-off puts a hardened block's current onto the middle of each of its pin bars, so each slice's 179 mA enters its 56 M6 bars of each rail on one line across the slice.
+About 4.8 mA then leave each bar's midpoint, and the 2.3 um of 0.288 um M6 (1.3 ohm per um) to the nearest M7 strap of the rail took 10.6 mV of the 22.3 mV (run 22).
+The centre straps bring an M7 strap of each rail to within 0.5 um of that line.
+The rest was spread over the M8 and M9 mesh, so its density was doubled, and each bump feeds the three straps of its rail under its pad.
+The top then measured 1.37% on VDD and 1.47% on VSS (run 22), within its 1.8%.
+The slice measured 0.48% (run 12).
 
 Port budgets
 ------------
@@ -733,5 +740,5 @@ Estimates and measured figures
      - ``tap_bist``
    * - Static IR drop
      - within 0.6% and 1.8%
-     - slice 0.48%; top 3.18% on each rail with the slices' power (1.19% and 1.06% without it)
+     - slice 0.48%; top 1.37% on VDD and 1.47% on VSS with the slices' power (run 22)
      - runs 12, 13 and 21

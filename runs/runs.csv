@@ -38,3 +38,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 19_netlist_sims,2026-12-23,both,netlist simulation,,,,,,,,"Zero-delay on the netlists of 1b3abd0 and 5b41787: shift 24/24 and 104/104 chains, reset, BIST pass, TAP 16 codes, BIST failure runs for SRAMs 18, 35 and 54; make handoff and its read-back check pass at both levels."
 20_flow_vs_signoff,2026-12-23,dcu_top,sign-off slack,2.9,,4.5,,,275600.0,65168,"Layout of 1d853fc, the ECO stage reading the constraints again after extraction: --only slack 84 of 84. On 1b3abd0 sign-off had read -6.7 ps where the flow read +10.6 ps."
 21_top_checks,2026-12-23,dcu_top,sign-off checks,3.2,,6.3,,,275600.0,65169,"Layout of 5b41787, checks alone: slack 84/84, electrical, corners, lvs, routing, placement, grid, macros, crossings, structure, size pass; ir fails at 3.18% per rail with the slices' 125.6 mW each. drc unfinished, audits not run."
+22_top_ir_mesh,2026-12-23,dcu_top,sign-off ir,,,,,,275600.0,64370,"Final M8/M9 mesh (1.5 um, a pair every 5 um) and slice centre M7 pairs drawn in the ECO stage, each bump pad on three straps: --only ir 1.37% VDD, 1.47% VSS (was 3.18%). Trials A to D in the record."
+23_top_checks_mesh,2026-12-23,dcu_top,sign-off checks,3.3,,7.6,,0,275600.0,64370,"Layout of 4ecca79, checks alone: slack 84/84, electrical, corners, ir, lvs, routing, placement, grid, macros, crossings, structure, size, drc pass; audits pass on 5b41787. Hold mending resizes the capturing flop: 30 mended, none left. Flat +18.2/+0.9 ps, stream +33.4/+9.1 ps (flat-timing fails its 10 ps stream margin). 13,130 delay cells."
