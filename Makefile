@@ -298,15 +298,16 @@ slack-top: $(TOP_DIR)/eco.odb
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks on the final layouts. It runs outside CI. The slice's
-# whole run goes beside the top's layout, checks and whole run, because the
-# top's run takes hours and its levels check, which needs the slice's PASS on
-# the same GDS and RTL, comes at its end. Both runs use the same threads.
+# whole run goes beside the top's layout and the project's checks; the top's
+# whole run starts only once the slice's has ended, because beside it the
+# top's levels check read the slice's report before that run had ended (run 24).
+# Both runs use the same threads.
 SIGNOFF_ARGS ?= -j $(PNR_THREADS)
 # The slice's run has no prerequisites of its own here, so that the two makes
 # never check the same stamps at once.
 SIGNOFF_SLICE_STEPS := signoff-slice-built
 SIGNOFF_TOP_STEPS := top-layout check-power-sources handoff slice-lec-final top-lec-final check-final-slice \
-  check-final-top group-slack-slice group-slack-top flat-timing netlist-sims signoff-top
+  check-final-top group-slack-slice group-slack-top flat-timing netlist-sims
 .PHONY: signoff signoff-slice signoff-slice-built signoff-top
 signoff:
 	@mkdir -p build/test
@@ -315,7 +316,8 @@ signoff:
 	  scripts/run_tests.sh $(SIGNOFF_TOP_STEPS); top=$$?; \
 	  wait $$slice; slice_status=$$?; \
 	  cat build/test/signoff_slice.txt; \
-	  [ $$top -eq 0 ] && [ $$slice_status -eq 0 ]
+	  scripts/run_tests.sh signoff-top; whole=$$?; \
+	  [ $$top -eq 0 ] && [ $$slice_status -eq 0 ] && [ $$whole -eq 0 ]
 signoff-slice: $(SLICE_DIR)/final.gds
 	signoff run signoff/dcu_slice.toml $(SIGNOFF_ARGS)
 signoff-slice-built:

@@ -174,7 +174,7 @@ The specification allows 3% static drop per rail at 1.25 times the workload's po
 Static drop scales with current, so that is 2.4% at the workload's power, and since the drops of the two levels add, it is shared as 0.6% for the slices and 1.8% for the top.
 The analysis takes the SRAMs at 3 mW per 64x256 and 5 mW per 256x128, which is 216 mW for the block's 32 and 24 macros.
 The cell power comes from the workload run's activity.
-The slice's drop was 0.48% in its whole sign-off run, and the top's 1.37% on VDD and 1.47% on VSS with the slices' power drawn through it, within its 1.8% share. The top's figure comes from its IR check run alone, not yet from a whole run. The README's Status section names the runs.
+The slice's drop was 0.48% in its whole sign-off run, and the top's 0.75% per rail in its whole run (1.37% on VDD and 1.47% on VSS in its IR check run alone, a difference not traced), with the slices' power drawn through it, within its 1.8% share (run 24). The README's Status section names the runs.
 
 Programming
 -----------
@@ -335,7 +335,7 @@ To time the slices flat instead, the slice's netlist takes the place of its LEF 
 
 The following are estimates or are not signed off:
 
-- The block is not signed off. The views come from the best routed database, and the README states the sign-off status.
+- The block is not signed off: the top's whole run failed ``levels`` alone, and the stream inputs into the slices keep less than the 10 ps of setup at sign-off and of hold in flat timing that were asked for. The views come from the layout of that run, and the README states the sign-off status.
 - The SRAMs' timing views exist for the typical corner only and serve all three corners with a 10% derate either way, so every timing figure on an SRAM path, in the Liberty views too, is an estimate.
 - The kit's extraction rules hold a single model, so the one SPEF per level serves SS, TT and FF alike.
 - The written constraints name the SS library's ``BUFx2_ASAP7_75t_R`` as the driver of every input at every corner.

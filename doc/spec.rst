@@ -740,5 +740,5 @@ Estimates and measured figures
      - ``tap_bist``
    * - Static IR drop
      - within 0.6% and 1.8%
-     - slice 0.48%; top 1.37% on VDD and 1.47% on VSS with the slices' power (run 22)
-     - runs 12, 13 and 21
+     - slice 0.48%; top 1.37% on VDD and 1.47% on VSS with the slices' power
+     - runs 12, 22 and 24 (whole runs in 24)

@@ -40,3 +40,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 21_top_checks,2026-12-23,dcu_top,sign-off checks,3.2,,6.3,,,275600.0,65169,"Layout of 5b41787, checks alone: slack 84/84, electrical, corners, lvs, routing, placement, grid, macros, crossings, structure, size pass; ir fails at 3.18% per rail with the slices' 125.6 mW each. drc unfinished, audits not run."
 22_top_ir_mesh,2026-12-23,dcu_top,sign-off ir,,,,,,275600.0,64370,"Final M8/M9 mesh (1.5 um, a pair every 5 um) and slice centre M7 pairs drawn in the ECO stage, each bump pad on three straps: --only ir 1.37% VDD, 1.47% VSS (was 3.18%). Trials A to D in the record."
 23_top_checks_mesh,2026-12-23,dcu_top,sign-off checks,3.3,,7.6,,0,275600.0,64370,"Layout of 4ecca79, checks alone: slack 84/84, electrical, corners, ir, lvs, routing, placement, grid, macros, crossings, structure, size, drc pass; audits pass on 5b41787. Hold mending resizes the capturing flop: 30 mended, none left. Flat +18.2/+0.9 ps, stream +33.4/+9.1 ps (flat-timing fails its 10 ps stream margin). 13,130 delay cells."
+24_make_signoff,2026-12-23,dcu_slice,whole sign-off,25.2,,11.1,,0,48205.0,79129,"make signoff on f90d22c (layouts of 4ecca79): SIGNOFF PASS dcu_slice, 28 passed, 71 minutes, figures as run 12."
+24_make_signoff,2026-12-23,dcu_top,whole sign-off,3.3,,7.6,,0,275600.0,64370,"make signoff on f90d22c: SIGNOFF FAIL dcu_top, 28 passed, levels failed (read the slice's report before the slice's run beside it had ended; --only levels passes after). ir 0.75% per rail, port skew 19.9 ps. 5 h 51 min; make signoff 6 h 0 min. Flat stream +33.4/+9.1 ps; trials A and B in the record."
