@@ -188,8 +188,11 @@ unset_dont_use $delay_cells
 # Setup and hold are repaired together on the routed wires. The stream inputs
 # into the slices have a narrow window between setup at SS and hold at FF,
 # and hold repair alone spent all of it on hold. Together the repair keeps
-# 12 ps of setup and pads hold up to the 10 ps margin where the window allows.
-set setup_margin 12.0
+# 21 ps of setup and pads hold up to the 10 ps margin where the window allows.
+# Sign-off's extraction reads the stream inputs about 8 ps later than this
+# stage does, so a floor of 12 ps left them at 3 to 4 ps there (run 24); 21 ps
+# keeps them over the 10 ps that the specification asks at sign-off.
+set setup_margin 21.0
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
 # LAST HOLD MISSES
