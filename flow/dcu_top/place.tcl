@@ -40,6 +40,10 @@ if {[file exists flow/lib/scan_stitch.tcl]} {
   puts "flow: WARNING ****************************************************"
 }
 
+# The crossing exceptions name the lockup latches, which stitching has just
+# made, so the constraints are read again before any repair
+read_sdc $::env(FLOW_SDC)
+
 # REPAIR
 estimate_parasitics -placement
 buffer_ports
