@@ -335,7 +335,7 @@ To time the slices flat instead, the slice's netlist takes the place of its LEF 
 
 The following are estimates or are not signed off:
 
-- The block is not signed off: the top's whole run failed ``levels`` alone, and the stream inputs into the slices keep less than the 10 ps of setup at sign-off and of hold in flat timing that were asked for. The views come from the layout of that run, and the README states the sign-off status.
+- The block is not signed off: the top's last whole run, on the previous layout, failed ``levels`` alone, and no whole run of the top has judged its current layout, on which sign-off's slack passes and the stream inputs into the slices keep at least 14.8 ps of setup and of hold at sign-off and in flat timing (run 25). The views come from the current layout, and the README states the sign-off status.
 - The SRAMs' timing views exist for the typical corner only and serve all three corners with a 10% derate either way, so every timing figure on an SRAM path, in the Liberty views too, is an estimate.
 - The kit's extraction rules hold a single model, so the one SPEF per level serves SS, TT and FF alike.
 - The written constraints name the SS library's ``BUFx2_ASAP7_75t_R`` as the driver of every input at every corner.

@@ -30,7 +30,7 @@ The trial synthesis of the slice at 8 lanes gave 60,937 cells (18,161 flops), ag
 The cell count at 4 lanes was not recorded.
 The current RTL synthesizes to 63,715 cells (20,581 flops) at 8 lanes.
 
-The plan put the top at 28,000 cells, and it synthesizes to 41,501 (41,489 standard cells and 12 macros, 15,063 flops).
+The plan put the top at 28,000 cells, and it synthesized to 41,501 (41,489 standard cells and 12 macros, 15,063 flops); the units' shares below are of that build. With the crossing exceptions of run 25, synthesis keeps another of its builds, of 41,294 cells, whose shares were not counted.
 The plan counted the output buffer's storage as SRAM and the result chain as two-entry skid buffers, but each output-buffer entry also keeps its beat in flops on the way in and out of the SRAMs, and each stop holds its own 512-bit data path.
 We keep the design as it is and correct the plan to about 41,500 cells, under the locked ceiling of 56,000.
 
@@ -708,7 +708,7 @@ Estimates and measured figures
      - trial synthesis
    * - Top cells
      - 28,000 in the first plan, 41,500 corrected
-     - 41,501 (the units' shares are given above)
+     - 41,294 (41,501 before run 25; the units' shares of that build are given above)
      - top synthesis
    * - Slice outline
      - 151.3 x 292.8 um

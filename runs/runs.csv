@@ -42,3 +42,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 23_top_checks_mesh,2026-12-23,dcu_top,sign-off checks,3.3,,7.6,,0,275600.0,64370,"Layout of 4ecca79, checks alone: slack 84/84, electrical, corners, ir, lvs, routing, placement, grid, macros, crossings, structure, size, drc pass; audits pass on 5b41787. Hold mending resizes the capturing flop: 30 mended, none left. Flat +18.2/+0.9 ps, stream +33.4/+9.1 ps (flat-timing fails its 10 ps stream margin). 13,130 delay cells."
 24_make_signoff,2026-12-23,dcu_slice,whole sign-off,25.2,,11.1,,0,48205.0,79129,"make signoff on f90d22c (layouts of 4ecca79): SIGNOFF PASS dcu_slice, 28 passed, 71 minutes, figures as run 12."
 24_make_signoff,2026-12-23,dcu_top,whole sign-off,3.3,,7.6,,0,275600.0,64370,"make signoff on f90d22c: SIGNOFF FAIL dcu_top, 28 passed, levels failed (read the slice's report before the slice's run beside it had ended; --only levels passes after). ir 0.75% per rail, port skew 19.9 ps. 5 h 51 min; make signoff 6 h 0 min. Flat stream +33.4/+9.1 ps; trials A and B in the record."
+25_slice_signoff,2026-12-24,dcu_slice,whole sign-off,25.2,,11.1,,0,48205.0,79129,"Rebuilt on a new machine from commit 06173b0: SIGNOFF PASS dcu_slice, 29 passed, record 20 of 20 within 2%; 2 h 21 min beside the top's trials."
+25_top_trial_C,2026-12-24,dcu_top,sign-off slack,6.8,,5.9,,,275600.0,65107,"Clock-level exceptions, no slice pin advance, ECO floor 21 ps, stream hold mend: stream +13.4/+15.6 sign-off, +31.4/+11.1 flat; flat all +16.8/+2.5; 13,895 delay cells; not taken."
+25_top_trial_R,2026-12-24,dcu_top,sign-off slack,18.0,,8.8,,,275600.0,68314,"Cell-level crossing exceptions, otherwise as run 24: stream +18.0/+14.6 sign-off, +25.4/+17.4 flat; flat all +21.8/+5.8; 18,016 delay cells."
+25_top_trial_RC,2026-12-24,dcu_top,flat timing,13.0,,-8.1,,,275600.0,67431,"Cell-level exceptions with trial C's flow: flat hold fails at 44 output ports (result_data[497] -8.1 ps); not taken."
+25_top_R2,2026-12-24,dcu_top,sign-off slack,18.0,,8.8,,,275600.0,68326,"Layout of 5f278d0 (cell-level exceptions, ECO floor 21 ps): slack 84/84; stream +18.0/+14.7 sign-off, +25.8/+19.0 flat; 18,027 delay cells; its placement stage read the exceptions before stitching and CI's slack-top failed (-674.9 ps); superseded."
+25_top_layout,2026-12-24,dcu_top,sign-off slack,5.3,,12.6,,,275600.0,66380,"Layout of 07a4717 (R2 with the constraints read again after stitching): slack 84/84; stream +14.8/+16.8 sign-off, +23.8/+20.6 flat; ECO +1.6/+12.8; flat +5.4/+8.5; 14,808 delay cells."
