@@ -741,4 +741,4 @@ Estimates and measured figures
    * - Static IR drop
      - within 0.6% and 1.8%
      - slice 0.48%; top 1.37% on VDD and 1.47% on VSS with the slices' power
-     - runs 12, 22 and 24 (whole runs in 24)
+     - runs 12, 22, 24 and 25 (whole runs in 24; the top alone in 25 on its current layout)

@@ -9,7 +9,7 @@ The slice's whole run went beside them, on the rebuilt slice.
 Crossing exceptions from their launching cells
 ----------------------------------------------
 
-Run 18 found that the four exceptions from the whole ``clk`` clock (``clk`` to ``reg_clk`` and ``clk`` to ``tck``, a bound and a hold false path each) slow every port query of the timing audits, and that the first rewrite, from the launching registers, failed at placement because its list was only lockup latches, which do not exist before stitching.
+Run 18 found that the four exceptions from the whole ``clk`` clock (``clk`` to ``reg_clk`` and ``clk`` to ``tck``, a bound and a hold false path each) slow every port query of the timing audits, and that a first rewrite, from the launching registers, failed the placement stage at -674.9 ps because the lockup latches that it named did not exist yet when placement read the constraints.
 A session of our own on the routed top of run 24 listed every ``clk``-clocked start point in the fan-in of the data pins of ``reg_clk`` and ``tck`` registers, in all four modes:
 
 .. list-table::
@@ -178,9 +178,17 @@ Its figures are those of runs 12 and 24 (setup +25.2 ps, hold +11.1 ps, port ske
 It took 2 hours 21 minutes, against 71 minutes in run 24, since the trials below ran beside it on the same cores.
 Its report stays in the build folder, for the top's whole run on the same GDS.
 
+Checks on the taken layout
+--------------------------
+
+On R3, each in a run of ``--only`` beside the others: ``slack`` 84 of 84, ``ir`` (1.37% on VDD and 1.47% on VSS, as on the previous layout, whose mesh is the same), ``lvs``, ``grid``, ``power``, ``placement``, ``structure``, ``size`` and ``lock`` passed.
+``drc``, ``crossings``, ``electrical``, ``corners``, ``macros`` and ``routing`` were still running when this run's session closed and were stopped; they are not judged on this layout.
+``make flat-timing``, ``top-lec-final``, ``check-final-top``, ``group-slack-top``, ``handoff`` and ``netlist-sims`` pass on it, and ``.ci/run`` on a clean clone of commit 07a4717 passed all 16 steps in 58 minutes (beside the runs above), rebuilding the top's routed database and final netlist byte for byte.
+
 Results
 -------
 
 * The stream window is closed on the taken layout: +14.8 ps of setup and +16.8 ps of hold at sign-off, +23.8 ps and +20.6 ps flat, in every mode, and ``make flat-timing`` passes.
   ``dcu_top_stream_window`` leaves ``signoff/pending``.
-* The top's whole run has not been run on this layout: ``clocks``, ``constrained``, ``exceptions``, ``sdc``, ``levels`` and ``record`` wait for it. ``dcu_top:levels`` stays in ``signoff/pending``.
+* The top's whole run has not been run on this layout: ``clocks``, ``constrained``, ``exceptions``, ``sdc``, ``levels`` and ``record`` wait for it, and so does the time that the new exceptions save in the audits. ``dcu_top:levels`` stays in ``signoff/pending``.
+* The slice's report of this run stays in the build folder; a whole run of the top on the same slice GDS can follow it at once.
