@@ -342,3 +342,9 @@ doc-images: $(SLICE_DIR)/place.png $(TOP_DIR)/place.png $(TOP_DIR)/final.png
 	convert $(TOP_DIR)/final.png -resize 900x -colors 64 doc/images/dcu_top_final.png
 	convert $(TOP_DIR)/place.png -resize 900x -colors 64 doc/images/dcu_top_place.png
 	convert $(SLICE_DIR)/place.png -resize x600 -colors 64 doc/images/dcu_slice_place.png
+
+# The specification's table of the top's cells by unit, from its synthesized
+# netlist; the generated file is committed
+.PHONY: doc-unit-cells
+doc-unit-cells: $(TOP_SYNTH)/netlist.v
+	python3 scripts/unit_cells.py $(TOP_SYNTH)/netlist.v $(LIBERTY_SS) $(SLICE_ABSTRACT)/dcu_slice_ss.lib > doc/unit_cells.rst

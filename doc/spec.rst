@@ -30,36 +30,14 @@ The trial synthesis of the slice at 8 lanes gave 60,937 cells (18,161 flops), ag
 The cell count at 4 lanes was not recorded.
 The current RTL synthesizes to 63,715 cells (20,581 flops) at 8 lanes.
 
-The plan put the top at 28,000 cells, and it synthesized to 41,501 (41,489 standard cells and 12 macros, 15,063 flops); the units' shares below are of that build. With the crossing exceptions of run 25, synthesis keeps another of its builds, of 41,294 cells, whose shares were not counted.
+The plan put the top at 28,000 cells, and it synthesized to 41,501 before run 25 and to 41,294 since (41,282 standard cells, 8 SRAMs and the 4 slices; 15,063 flops).
 The plan counted the output buffer's storage as SRAM and the result chain as two-entry skid buffers, but each output-buffer entry also keeps its beat in flops on the way in and out of the SRAMs, and each stop holds its own 512-bit data path.
-We keep the design as it is and correct the plan to about 41,500 cells, under the locked ceiling of 56,000.
+We keep the design as it is and correct the plan to about 41,300 cells, under the locked ceiling of 56,000.
+The table gives each unit's share of the current build.
+A cell that synthesis named after a unit belongs to it; any other combinational cell counts with the unit whose registers, latches, clock gates or SRAMs it feeds, as port logic if it feeds only output ports or slice pins, and as shared if it feeds more than one unit.
+The shares given before run 25 were of the 41,501-cell build, from a count whose script was not kept and whose rule for port logic differed (1,442 cells there against 328 here).
 
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Cells
-     - Flops
-   * - output buffer (``u_buffer``)
-     - 16,545
-     - 5,848
-   * - result chain stops 1 to 3 (``u_stop1`` to ``u_stop3``)
-     - 14,282
-     - 6,336
-   * - result chain stop 0 (``u_stop0``)
-     - 2,103
-     - 1,048
-   * - registers and counters (``u_regs``)
-     - 5,287
-     - 1,412
-   * - port buffers and logic between the ports and the units
-     - 1,442
-     - 0
-   * - March C- engine, BIST control, TAP, register bridge and reset synchronizers
-     - 1,830
-     - 441
-
-A combinational cell is counted with the unit whose registers it feeds, in the top's synthesized netlist of commit e5e69da.
+.. include:: unit_cells.rst
 
 The top's limits hold two figures from the testbench.
 
@@ -708,7 +686,7 @@ Estimates and measured figures
      - trial synthesis
    * - Top cells
      - 28,000 in the first plan, 41,500 corrected
-     - 41,294 (41,501 before run 25; the units' shares of that build are given above)
+     - 41,294 (41,501 before run 25; the units' shares are given above)
      - top synthesis
    * - Slice outline
      - 151.3 x 292.8 um
