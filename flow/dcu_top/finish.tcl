@@ -9,13 +9,17 @@ read_sdc $::env(FLOW_SDC)
 flow_hook finish
 
 # FILL
-# Each flavour in use needs fillers of its own, and the taps stay in place
+# Each flavour in use needs fillers of its own, and the taps stay in place.
+# Three quarters of the top's core lies outside its cells, so the gaps take
+# decap cells first, up to 11 sites wide, and the two-site fillers only what
+# is left: with fillers alone the routed database held 1.6 million of them
+# and grew from 176 to 558 MB, and every later reader of it in proportion.
 set fillers {}
 set taps {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
     set name [$master getName]
-    if {[string match FILLER*_ASAP7_75t_* $name]} {
+    if {[string match FILLER*_ASAP7_75t_* $name] || [regexp {^DECAPx(1|2|4|6|10)_ASAP7_75t_} $name]} {
       lappend fillers $name
     } elseif {[$master getType] eq "CORE_WELLTAP"} {
       lappend taps $name
