@@ -719,4 +719,4 @@ Estimates and measured figures
    * - Static IR drop
      - within 0.6% and 1.8%
      - slice 0.48%; top 1.37% on VDD and 1.47% on VSS with the slices' power
-     - runs 12, 22, 24 and 25 (whole runs in 24; the top alone in 25 on its current layout)
+     - runs 12, 22, 24, 25 and 26 (the top alone in 25 and in run 26's whole run on its current layout)

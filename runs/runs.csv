@@ -48,3 +48,5 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 25_top_trial_RC,2026-12-24,dcu_top,flat timing,13.0,,-8.1,,,275600.0,67431,"Cell-level exceptions with trial C's flow: flat hold fails at 44 output ports (result_data[497] -8.1 ps); not taken."
 25_top_R2,2026-12-24,dcu_top,sign-off slack,18.0,,8.8,,,275600.0,68326,"Layout of 5f278d0 (cell-level exceptions, ECO floor 21 ps): slack 84/84; stream +18.0/+14.7 sign-off, +25.8/+19.0 flat; 18,027 delay cells; its placement stage read the exceptions before stitching and CI's slack-top failed (-674.9 ps); superseded."
 25_top_layout,2026-12-24,dcu_top,sign-off slack,5.3,,12.6,,,275600.0,66380,"Layout of 07a4717 (R2 with the constraints read again after stitching): slack 84/84; stream +14.8/+16.8 sign-off, +23.8/+20.6 flat; ECO +1.6/+12.8; flat +5.4/+8.5; 14,808 delay cells."
+26_top_whole_run_old_fill,2026-12-24,dcu_top,sign-off,5.3,,12.6,,0,275600.0,66380,"Whole run on the layout of 07a4717, two-site fill only (1,623,221 fillers, 446 MB database in sign-off): timing sessions and audits one at a time; 21 checks passed, stopped at 2 h 56 min in the first audit."
+26_top_whole_run_decap_fill,2026-12-24,dcu_top,sign-off,5.3,,12.6,,0,275600.0,66380,"Whole run on def7df9, decap fill (211,971 fill cells, 131 MB): 23 checks passed incl. drc, lvs, slack, ir 1.37/1.47%; func/shift/capture audits done at 2 h 16 min; stopped at 2 h 40 min with bist audit half done; no verdict. Flat +6.6/+11.3, stream +25.1/+22.7."
