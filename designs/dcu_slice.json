@@ -60,17 +60,17 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=peak",
+      "+test=peak,rate",
       "+test=runs",
       "+test=ranges",
       "+test=order",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=drain",
-      "+test=reset_core",
+      "+test=reset_core,reset_read",
       "+test=reset_reg",
       "+test=reset_tap",
-      "+test=tap_bist"
+      "+test=tap_bist,reset_status,tap_update"
     ],
     "instance": "dut.u_slice0"
   },

@@ -190,6 +190,8 @@ module dcu_tb;
   dcu_slice_model slice_model [4];
   dcu_traffic     traffic;
 
+  typedef string string_list_t[$];
+
   string  test_name = "workload";
   bit     checks_armed = 0;
   longint cycle = 0;
@@ -1984,12 +1986,295 @@ module dcu_tb;
     wait_clk(2);
   endtask
 
+  // RESULT RATE
+
+  // Two-record groups give a lone slice four results for every eight records, one row of its
+  // result FIFO per cycle, so the result path must move a row in every cycle.
+  task automatic measure_alone(int slice, string what);
+    real records_rate;
+    real results_rate;
+
+    window_cycles = 0;
+    window_records = 0;
+    window_results = 0;
+    measuring = 1;
+    wait_clk(1000);
+    measuring = 0;
+    if (traffic.queue[2 * slice].size() == 0 || traffic.queue[2 * slice + 1].size() == 0) begin
+      report_error($sformatf("slice %0d ran dry inside its window %s", slice, what));
+    end
+
+    records_rate = 1000.0 * window_records / window_cycles;
+    results_rate = 1000.0 * window_results / window_cycles;
+    $display("slice %0d alone with groups of two %s: %0.1f records and %0.1f results per 1,000 cycles",
+             slice, what, records_rate, results_rate);
+    if (records_rate < 7600.0) begin
+      report_error($sformatf("slice %0d alone took %0.1f records per 1,000 cycles %s, below 95%% of 8 lanes",
+                             slice, records_rate, what));
+    end
+  endtask
+
+  task automatic test_rate();
+    for (int s = 0; s < 4; s++) set_range(s, 0, 33'h1_0000_0000);
+
+    for (int s = 0; s < 4; s++) begin
+      traffic.push_grouped_runs(s, 32'd16, 3, 1125, 2);
+      set_control(4'(1 << s));
+      wait_clk(300);
+      measure_alone(s, "from the start");
+
+      // The stall fills the output buffer, so afterwards the slice can only go as fast as the
+      // output link, which carries one row per cycle.
+      result_stall = 1;
+      wait_clk(1000);
+      result_stall = 0;
+      wait_clk(1500);
+      measure_alone(s, "after an output stall");
+
+      wait_idle(40000, $sformatf("slice %0d alone with groups of two", s));
+      set_control(4'h0);
+      wait_drained(s, 20);
+    end
+    check_counters_exact();
+    check_status_idle();
+  endtask
+
+  // REGISTER READ ACROSS A CORE RESET
+
+  bit        read_watch = 0;
+  int        read_acks = 0;
+  int        read_bad_acks = 0;        // reg_clk edges that saw reg_ack with wrong data
+  bit [31:0] read_bad_data = 0;
+  realtime   read_bad_time = 0;
+  bit        read_bad_in_reset = 0;
+  bit        read_ack_before = 0;
+
+  always @(posedge reg_clk) begin
+    if (read_watch) begin
+      if (reg_ack === 1'b1 && !read_ack_before) read_acks++;
+      if (reg_ack === 1'b1 && reg_rdata !== ID_VALUE) begin
+        if (read_bad_acks == 0) begin
+          read_bad_data = reg_rdata;
+          read_bad_time = $realtime;
+          read_bad_in_reset = core_window;
+        end
+        read_bad_acks++;
+      end
+    end
+    read_ack_before = reg_ack === 1'b1;
+  end
+
+  // rst_n falls delay_ns after reg_req rises and stays low for length clk cycles. The read may be
+  // acknowledged before the core enters reset or after it leaves, but only once and with the ID.
+  task automatic read_across_reset(real delay_ns, int length, ref int latest_ns);
+    realtime request_time;
+    realtime release_time;
+    realtime acknowledged;
+    int      waited;
+
+    @(posedge reg_clk);
+    #0.2;
+    read_acks = 0;
+    read_bad_acks = 0;
+    read_watch = 1;
+    reg_req = 1;
+    reg_write = 0;
+    reg_addr = ADDR_ID;
+    request_time = $realtime;
+    release_time = 0;
+    acknowledged = 0;
+
+    fork
+      begin
+        #(delay_ns);
+        rst_n = 0;
+        repeat (length) @(posedge clk);
+        #(clk_period_ns * 0.3);
+        rst_n = 1;
+        release_time = $realtime;
+      end
+      begin
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+        end while (reg_ack !== 1'b1 && waited < 100);
+        if (reg_ack === 1'b1) acknowledged = $realtime;
+        #0.2;
+        reg_req = 0;
+      end
+    join
+
+    waited = 0;
+    while (reg_ack !== 1'b0 && waited < 100) begin
+      @(posedge reg_clk);
+      waited++;
+    end
+    wait_clk(30);
+    read_watch = 0;
+
+    if (read_bad_acks != 0) begin
+      report_error($sformatf("ID read with rst_n falling %0.1f ns after the request for %0d cycles: reg_ack %0.1f ns after the request with reg_rdata %h, core %s",
+                             delay_ns, length, read_bad_time - request_time, read_bad_data,
+                             read_bad_in_reset ? "in reset" : "out of reset"));
+    end
+    if (acknowledged == 0) begin
+      report_error($sformatf("ID read with rst_n falling %0.1f ns after the request for %0d cycles: no reg_ack",
+                             delay_ns, length));
+    end else if (acknowledged > release_time) begin
+      if (int'(acknowledged - release_time) > latest_ns) latest_ns = int'(acknowledged - release_time);
+    end
+    if (reg_ack !== 1'b0) report_error("reg_ack stayed high after the request fell");
+    if (acknowledged != 0 && read_acks != 1) begin
+      report_error($sformatf("ID read with rst_n falling %0.1f ns after the request for %0d cycles: %0d acknowledges",
+                             delay_ns, length, read_acks));
+    end
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a read cut by the core reset");
+  endtask
+
+  task automatic test_reset_read();
+    int lengths [4];
+    int latest_ns;
+
+    lengths = '{4, 11, 23, 34};
+    latest_ns = 0;
+    foreach (lengths[i]) begin
+      for (int step = 0; step <= 80; step++) read_across_reset(0.5 * step, lengths[i], latest_ns);
+    end
+
+    // A pending request needs about ten reg_clk cycles once the core is out of reset.
+    $display("latest reg_ack came %0d ns after the release of rst_n", latest_ns);
+    if (latest_ns > 150) report_error($sformatf("reg_ack came %0d ns after the release of rst_n", latest_ns));
+    reg_expect(ADDR_ID, ID_VALUE, "ID after the sweep");
+    reg_write_word(key_lo_addr(1), 32'h0000_1234);
+    reg_expect(key_lo_addr(1), 32'h0000_1234, "KEY_LO[1] after the sweep");
+  endtask
+
+  // BIST STATUS ACROSS A CORE RESET
+
+  task automatic bist_pass_run();
+    bit [64:0] data;
+    longint    start_cycle;
+
+    tap_instruction_set(IR_BIST_START);
+    start_cycle = cycle;
+    tap_instruction_set(IR_BIST_STATUS);
+    do begin
+      tap_dr(3, 0, data);
+    end while (!data[0] && cycle - start_cycle < BIST_TIMEOUT);
+    bist_status_read(data);
+    if (data !== 65'b011) begin
+      report_error($sformatf("BIST_STATUS after a run: done %b pass %b aborted %b index %0d map %h",
+                             data[0], data[1], data[2], data[8:3], data[64:9]));
+    end
+  endtask
+
+  // rst_n falls lead_ns before the rising edge of tck in Capture-DR and clears the status. The
+  // scan must see either the whole status of the passed run or none of it.
+  task automatic test_reset_status();
+    bit [64:0] data;
+
+    // Every point of the sweep needs a whole BIST run of its own.
+    watchdog_cycles = 800000;
+    for (int step = 0; step <= 38; step++) begin
+      real lead_ns;
+      lead_ns = 2.5 + step;
+      bist_pass_run();
+
+      // from Run-Test/Idle the third rising edge of the scan is the one in Capture-DR
+      @(posedge tck);
+      fork
+        bist_status_read(data);
+        begin
+          #(60.0 - lead_ns);
+          rst_n = 0;
+        end
+      join
+      if (data !== 65'b011 && data !== 65'b0) begin
+        report_error($sformatf("BIST_STATUS with rst_n falling %0.1f ns before Capture-DR: done %b pass %b aborted %b index %0d map %h",
+                               lead_ns, data[0], data[1], data[2], data[8:3], data[64:9]));
+      end
+
+      wait_clk(4);
+      #(clk_period_ns * 0.5);
+      rst_n = 1;
+      wait (!core_window);
+      wait_clk(2);
+      stop_on_errors();
+    end
+    bist_status_read(data);
+    if (data !== 0) report_error($sformatf("BIST_STATUS after the last core reset is %h", data));
+  endtask
+
+  // INSTRUCTION UPDATE
+
+  // BIST_START takes effect at the falling edge of tck in Update-IR, so a TAP reset that comes
+  // before the next rising edge aborts the run that it started.
+  task automatic bist_start_cut(real fall_ns, real hold_ns);
+    bit        ignored;
+    bit [64:0] data;
+    longint    reset_cycle;
+
+    tap_cycle(1, 0, ignored);
+    tap_cycle(1, 0, ignored);
+    tap_cycle(0, 0, ignored);
+    tap_cycle(0, 0, ignored);
+    for (int i = 0; i < 4; i++) tap_cycle(i == 3, IR_BIST_START[i], ignored);
+    tap_cycle(1, 0, ignored);
+
+    @(negedge tck);
+    tms = 1;
+    #(fall_ns);
+    trst_n = 0;
+    reset_cycle = cycle;
+    #(hold_ns);
+    trst_n = 1;
+    repeat (3) tap_cycle(1, 0, ignored);
+    tap_cycle(0, 0, ignored);
+
+    tap_instruction_set(IR_BIST_STATUS);
+    wait (cycle >= reset_cycle + 3300);
+    bist_status_read(data);
+    if (data[2:0] !== 3'b101) begin
+      report_error($sformatf("BIST_STATUS with trst_n falling %0.1f ns after the falling edge in Update-IR for %0.1f ns: done %b pass %b aborted %b, expected done and aborted",
+                             fall_ns, hold_ns, data[0], data[1], data[2]));
+    end
+
+    core_reset_pulse();
+    bist_status_read(data);
+    if (data !== 0) report_error($sformatf("BIST_STATUS after the core reset is %h", data));
+  endtask
+
+  task automatic test_tap_update();
+    real falls [3];
+    real holds [4];
+
+    falls = '{3.0, 5.5, 8.0};
+    holds = '{2.0, 9.0, 15.0, 22.0};
+    foreach (falls[f]) begin
+      foreach (holds[h]) bist_start_cut(falls[f], holds[h]);
+    end
+  endtask
+
   // MAIN
 
   longint watchdog_cycles = 400000;
 
+  function automatic string_list_t split_tests(string names);
+    string_list_t list;
+    int           start = 0;
+    for (int position = 0; position <= names.len(); position++) begin
+      if (position == names.len() || names[position] == ",") begin
+        list.push_back(names.substr(start, position - 1));
+        start = position + 1;
+      end
+    end
+    return list;
+  endfunction
+
   initial begin
-    int seed;
+    int           seed;
+    string_list_t tests;
     traffic = new();
     for (int i = 0; i < 8; i++) begin
       stream_valid_pct[i] = 100;
@@ -2008,9 +2293,15 @@ module dcu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("error_limit=%d", error_limit));
 
-    if (test_name == "reset_tap") begin
-      test_reset_tap();
-    end else begin
+    // A run may name several tests, joined by commas, because sign-off takes
+    // at most twelve runs. Each test starts from a fresh power-up.
+    tests = split_tests(test_name);
+    foreach (tests[index]) begin
+      test_name = tests[index];
+      if (test_name == "reset_tap") begin
+        test_reset_tap();
+        continue;
+      end
       power_up();
       tap_reset_by_tms();
       case (test_name)
@@ -2024,6 +2315,10 @@ module dcu_tb;
         "reset_core": test_reset_core();
         "reset_reg":  test_reset_reg();
         "tap_bist":   test_tap_bist();
+        "rate":       test_rate();
+        "reset_read": test_reset_read();
+        "reset_status": test_reset_status();
+        "tap_update": test_tap_update();
         default:    report_error($sformatf("unknown test %s", test_name));
       endcase
     end

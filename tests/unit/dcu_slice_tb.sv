@@ -941,6 +941,82 @@ module dcu_slice_tb;
     finish_test("throughput with groups of 16 and of 4");
   endtask
 
+  // RESULT RATE
+  // Each key appears LANES / 4 times, so every merged beat closes four groups and the result
+  // FIFO takes one full row per cycle. The slice keeps LANES records per cycle only if its result
+  // path moves a row in every cycle, also once the result link has stalled and released.
+  longint records_taken = 0;
+  longint rows_taken = 0;
+
+  always @(posedge clk) begin
+    if (a_valid && a_ready) begin
+      records_taken += a_last ? ((a_count > 8) ? 8 : a_count) : 8;
+    end
+    if (b_valid && b_ready) begin
+      records_taken += b_last ? ((b_count > 8) ? 8 : b_count) : 8;
+    end
+    rows_taken += result_valid && result_ready;
+  end
+
+  // At 4 lanes the keys are dealt alternately to A and B, at 8 lanes each key is on both.
+  function automatic void rate_run(int keys, int unsigned base);
+    records_t a;
+    records_t b;
+    for (int i = 0; i < keys; i++) begin
+      if (LANES == 8 || i % 2 == 0) begin
+        a.push_back('{base + i, $urandom});
+      end
+      if (LANES == 8 || i % 2 == 1) begin
+        b.push_back('{base + i, $urandom});
+      end
+    end
+    add_run(a, b);
+  endfunction
+
+  task automatic measure_records(string what);
+    longint records_before = records_taken;
+    longint rows_before = rows_taken;
+    int     least = 95 * LANES * 10;
+    cycles(1000);
+    $display("  %s: %0d records and %0d result rows in 1,000 cycles", what, records_taken - records_before, rows_taken - rows_before);
+    if (a_queue.size() == 0 || b_queue.size() == 0) begin
+      error($sformatf("%s: the sources ran dry inside the window", what));
+    end
+    if (records_taken - records_before < least) begin
+      error($sformatf("%s: %0d records in 1,000 cycles, expected at least %0d", what, records_taken - records_before, least));
+    end
+  endtask
+
+  // Staging takes 256 beats ahead of the merge, so three runs keep the sources busy to the end
+  // of each window.
+  task automatic test_result_rate();
+    int stalls[4] = '{0, 1, 40, 300};
+    ready_percent = 100;
+    a_valid_percent = 100;
+    b_valid_percent = 100;
+    set_range(32'h0, 33'h1_0000_0000);
+
+    foreach (stalls[i]) begin
+      for (int run = 0; run < 3; run++) begin
+        rate_run(6000, 32'h100 + 32'h2000 * run);
+      end
+      cycles(300);
+      if (stalls[i] == 0) begin
+        measure_records("from the start");
+      end else begin
+        ready_percent = 0;
+        cycles(stalls[i]);
+        ready_percent = 100;
+        cycles(800);
+        measure_records($sformatf("after a stall of %0d cycles", stalls[i]));
+      end
+      wait_idle();
+    end
+
+    set_range(32'h1000, 33'h1_0000);
+    finish_test("result rate from the start and after result link stalls");
+  endtask
+
   // SATURATION
   // A count near 2^31 is planted in the open group, so the result must saturate.
   task automatic test_saturation();
@@ -996,6 +1072,7 @@ module dcu_slice_tb;
     test_drain();
     test_order_error();
     test_throughput();
+    test_result_rate();
     test_saturation();
     test_reset_in_traffic();
     test_bist();
