@@ -185,17 +185,20 @@ The gather stage collects results into a row of four in slot order.
 A full row is written whole, and the end of a run writes the row in progress with ``last``.
 When the run's results filled the previous row exactly, or the run closed no owned group, the closing row is empty.
 This gives each run one row with ``last``, which becomes the beat with ``result_last``.
+The row register takes a new row in the cycle in which the FIFO takes the old one, so rows move at one a cycle.
 
 The FIFO holds 256 rows in four ``dcu_sram_256x128``, one SRAM per slot.
+The SRAMs have a single port, so a row is written or read in a cycle, never both.
 
 * Each row's ``last`` is kept in flops (256 of them). Keep bits are not stored, because an empty slot has count 0.
-* While nothing is stored and the link has room, a row bypasses the SRAMs.
-* The FIFO decides from registered state only, so ``result_ready`` reaches no further than the two link registers.
+* A read goes first whenever the read register and the link have room for its row. After a stall the stored rows therefore leave at one a cycle, while the gather stage waits.
+* While nothing is stored or in flight and the link has room, a row bypasses the SRAMs. A row that can bypass them a cycle or two later waits in the gather stage, unless the link is full.
+* The FIFO decides from registered state only, so ``result_ready`` reaches no further than the three link registers.
 
 Link to the top
 ~~~~~~~~~~~~~~~
 
-The slice drives ``result_data``, ``result_keep``, ``result_last`` and ``result_valid`` from the front of two link registers.
+The slice drives ``result_data``, ``result_keep``, ``result_last`` and ``result_valid`` from the front of three link registers.
 ``result_keep`` is derived from the count fields of the row.
 The top's stop directly above the slice takes the link into a skid buffer, so both sides are registered.
 

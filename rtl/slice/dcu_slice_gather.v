@@ -29,6 +29,7 @@ module dcu_slice_gather (
   reg [15:0] source;         // one-hot per slot: the incoming result it takes
   reg        pending_last;   // closing row still to go after a full row at the run end
 
+  wire       row_free;
   wire       take;
   wire       flush;
   wire [2:0] total;
@@ -39,11 +40,12 @@ module dcu_slice_gather (
   reg  [3:0] below_next;
   reg  [15:0] source_next;
 
-  // Results that close a row wait until the row register is empty. Waiting
-  // for its drain instead would bring the FIFO state into the merge's m_ready.
-  assign in_ready = ~pending_last & (~row_valid | ~in_makes_row);
+  // Results that close a row are taken when the row register is empty or
+  // drains in this cycle. The FIFO decides the drain from its own flops only.
+  assign row_free = ~row_valid | row_drain;
+  assign in_ready = ~pending_last & (row_free | ~in_makes_row);
   assign take = in_valid & in_ready;
-  assign flush = pending_last & ~row_valid;
+  assign flush = pending_last & row_free;
   assign total = {1'b0, fill} + in_count;
   assign full = total[2];
   assign new_row = flush | (take & (full | in_run_end));

@@ -37,9 +37,10 @@ module dcu_slice_result_fifo (
   reg       fifo_full;
   reg       inflight;
   reg       read_valid;
-  reg [1:0] link_count;     // rows in the two link registers
+  reg [1:0] link_count;     // rows in the three link registers
   reg       link_valid;     // link_count is not 0, as its own flop for the port
 
+  wire       link_full;
   wire       bypass;
   wire       write;
   wire       read;
@@ -49,18 +50,21 @@ module dcu_slice_result_fifo (
   wire [2:0] queued;
   reg  [1:0] link_count_next;
 
+  assign link_full = link_count == 2'd3;
   assign queued = {2'd0, inflight} + {2'd0, read_valid} + {1'b0, link_count};
 
   // Every decision here uses registered state only, so result_ready reaches
-  // no further than the link registers. Rows pass the SRAMs by while nothing is
-  // stored and the link has room, which leaves the single port to stalls.
-  assign bypass = row_valid & fifo_empty & ~inflight & ~read_valid & ~link_count[1];
-  assign write = row_valid & ~bypass & ~fifo_full;
+  // no further than the link registers. A read goes first whenever the read
+  // register and the link have room for it, which drains the SRAMs at a row a
+  // cycle. Rows pass the SRAMs by while nothing is stored or in flight, and a
+  // row that will soon pass them by waits unless the link is full.
+  assign read = ~fifo_empty & (queued <= 3'd3);
+  assign bypass = row_valid & fifo_empty & ~inflight & ~read_valid & ~link_full;
+  assign write = row_valid & ~bypass & ~read & ~fifo_full & (~fifo_empty | link_full);
   assign row_drain = bypass | write;
-  assign read = ~fifo_empty & ~write & (queued <= 3'd2);
 
   assign pop = link_valid & result_ready;
-  assign move = read_valid & (~link_count[1] | pop);
+  assign move = read_valid & (~link_full | pop);
   assign push = move | bypass;
 
   always @(*) begin
@@ -175,27 +179,33 @@ module dcu_slice_result_fifo (
   end
 
   // LINK REGISTERS
-  // The front register drives the ports and the back one holds a second row.
-  // A pushed row goes to the front when it is empty or being taken, else to
-  // the back.
+  // The front register drives the ports, and the back and spare ones hold two
+  // more rows. A pushed row goes to the first register that is empty once a
+  // row being taken has moved up.
   reg [511:0] front_data;
   reg [3:0]   front_keep;
   reg         front_last;
   reg [511:0] back_data;
   reg [3:0]   back_keep;
   reg         back_last;
+  reg [511:0] spare_data;
+  reg [3:0]   spare_keep;
+  reg         spare_last;
 
   wire [511:0] source_data;
   wire         source_last;
   wire [3:0]   source_keep;
   wire         front_from_back;
+  wire         back_from_spare;
   wire         push_front;
+  wire         push_back;
+  wire         push_spare;
   wire         front_load;
   wire         back_load;
-  wire         front_enable;
-  wire         back_enable;
+  wire         spare_load;
   wire         front_clk;
   wire         back_clk;
+  wire         spare_clk;
 
   assign source_data = bypass ? row_data : read_data;
   assign source_last = bypass ? row_last : read_last;
@@ -207,24 +217,33 @@ module dcu_slice_result_fifo (
   endgenerate
 
   assign front_from_back = link_count[1] & pop;
+  assign back_from_spare = link_full & pop;
   assign push_front = push & ((link_count == 2'd0) | ((link_count == 2'd1) & pop));
+  assign push_back = push & (((link_count == 2'd1) & ~pop) | ((link_count == 2'd2) & pop));
+  assign push_spare = push & (((link_count == 2'd2) & ~pop) | link_full);
   assign front_load = front_from_back | push_front;
-  assign back_load = push & ~push_front;
-  assign front_enable = front_load | ~reset_n;
-  assign back_enable = back_load | ~reset_n;
+  assign back_load = back_from_spare | push_back;
+  assign spare_load = push_spare;
 
   dcu_clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (front_enable),
+    .enable      (front_load | ~reset_n),
     .scan_enable (scan_en),
     .gated_clk   (front_clk)
   );
 
   dcu_clock_gate u_back_gate (
     .clk         (clk),
-    .enable      (back_enable),
+    .enable      (back_load | ~reset_n),
     .scan_enable (scan_en),
     .gated_clk   (back_clk)
+  );
+
+  dcu_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load | ~reset_n),
+    .scan_enable (scan_en),
+    .gated_clk   (spare_clk)
   );
 
   always @(posedge front_clk) begin
@@ -243,9 +262,15 @@ module dcu_slice_result_fifo (
   end
 
   always @(posedge back_clk) begin
-    back_data <= source_data;
-    back_keep <= source_keep;
-    back_last <= source_last;
+    back_data <= back_from_spare ? spare_data : source_data;
+    back_keep <= back_from_spare ? spare_keep : source_keep;
+    back_last <= back_from_spare ? spare_last : source_last;
+  end
+
+  always @(posedge spare_clk) begin
+    spare_data <= source_data;
+    spare_keep <= source_keep;
+    spare_last <= source_last;
   end
 
   assign result_data = front_data;
