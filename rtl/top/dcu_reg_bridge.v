@@ -55,11 +55,12 @@ module dcu_reg_bridge (
     end
   end
 
-  // The core holds its read data while its acknowledge is high.
+  // The core holds its read data while its acknowledge is high. Only reads
+  // load it, because a write's acknowledge says nothing of the core's read data.
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       rdata_q <= 32'd0;
-    end else if (request_q & core_ack_sync) begin
+    end else if (request_q & core_ack_sync & ~reg_write) begin
       rdata_q <= access_rdata;
     end
   end
@@ -94,11 +95,17 @@ module dcu_reg_bridge (
   always @(posedge clk) begin
     if (!rst_n) begin
       access_q <= 1'b0;
-      core_ack <= 1'b0;
     end else begin
       access_q <= capture;
-      core_ack <= access_q | (core_ack & request_sync);
     end
+  end
+
+  // The acknowledge of a performed access stays high through a core reset
+  // until the request drops. Cleared by the reset, it could reach reg_clk as a
+  // pulse and be followed by a second access for the same request. It clears
+  // from X once the request flop's reset has reached clk.
+  always @(posedge clk) begin
+    core_ack <= (access_q & rst_n) | (core_ack & request_sync);
   end
 
   // The master holds address and data while the request is high.

@@ -253,11 +253,10 @@ module dcu_regs (
     end
   end
 
-  // Reset so that a write acknowledged before any read returns 0, not an unknown.
+  // No reset, so that a read acknowledged before a core reset keeps its data
+  // while the register port samples it.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      access_rdata <= 32'd0;
-    end else if (do_read) begin
+    if (do_read) begin
       access_rdata <= read_value;
     end
   end
