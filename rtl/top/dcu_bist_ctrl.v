@@ -154,15 +154,21 @@ module dcu_bist_ctrl (
   end
 
   // STATUS
+  // The core reset clears only the done flag. tck captures the other fields
+  // behind its synchronized copy, which stays high for two more tck edges, so
+  // they must hold until the next start clears them.
   always @(posedge clk) begin
     if (!rst_n) begin
       status_done <= 1'b0;
-      status_pass <= 1'b0;
-      status_aborted <= 1'b0;
-      status_index <= 6'd0;
-      status_fail <= 56'd0;
     end else if (start) begin
       status_done <= 1'b0;
+    end else if (indexing) begin
+      status_done <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (start) begin
       status_pass <= 1'b0;
       status_aborted <= 1'b0;
       status_index <= 6'd0;
@@ -175,7 +181,6 @@ module dcu_bist_ctrl (
         status_fail <= fail_q;
       end
       if (indexing) begin
-        status_done <= 1'b1;
         status_pass <= ~status_aborted & ~(|status_fail);
         status_index <= lowest_fail;
       end
