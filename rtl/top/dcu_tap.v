@@ -108,9 +108,10 @@ module dcu_tap (
     end
   end
 
-  // The start level drops at every Capture-IR, so loading BIST_START again
-  // gives a new rising edge.
-  always @(posedge tck or negedge trst_n) begin
+  // The current instruction and its levels change on the falling edge of tck
+  // in Update-IR and Test-Logic-Reset. The start level drops at every
+  // Capture-IR, so loading BIST_START again gives a new rising edge.
+  always @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
       test_mode_q <= 1'b0;
