@@ -84,12 +84,12 @@ reason = "The master holds them from request to acknowledge, and clk samples the
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_rdata*"]
-reason = "The core holds the read data while its acknowledge is high, and reg_clk samples it behind the synchronized acknowledge."
+reason = "The core loads the read data only at a read, at the edge that raises its acknowledge, and takes no new request while the acknowledge is high. The acknowledge stays high, through a core reset too, until the request drops, and reg_clk samples the data behind the synchronized acknowledge."
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.status_pass*", "u_bist.status_aborted*", "u_bist.status_index*", "u_bist.status_fail*"]
-reason = "The BIST status is held once done, and tck captures it behind the synchronized done flag."
+reason = "The BIST status fields change only when a run starts or ends, and a core reset clears the done flag alone. tck captures them behind the synchronized done flag, which rises after they are set, and a run starts only at the Update-IR of a BIST_START scan, several tck cycles before the next BIST_STATUS capture."
 
 [[crossing]]
 scheme = "other"
