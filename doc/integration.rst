@@ -205,7 +205,7 @@ Its instructions, registers and the scan sequences for each operation are given 
 To run memory BIST:
 
 #. Load BIST_START. Update-IR starts March C- on all 56 SRAMs at the ``clk`` rate.
-#. Wait for the run to finish, about 2,600 ``clk`` cycles (about 2 us). The ``tap_bist`` run of the testbench saw ``done`` within 2,973 cycles of Update-IR.
+#. Wait for the run to finish, for the time that the DCU interface note gives under Test access port.
 #. Load BIST_STATUS and shift out its 65 bits until ``done`` reads 1. ``pass`` should be 1. Otherwise the fail map names every failing SRAM and the first failing index the lowest-numbered one.
 #. Reset the core with ``rst_n`` before any traffic, because BIST overwrites every SRAM.
 

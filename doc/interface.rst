@@ -50,11 +50,11 @@ Reset of one domain alone
      - While asserted
      - After release
    * - ``rst_n``
-     - Every slice, the result chain, the output buffer, the registers and counters are cleared. Stream ``ready`` and ``result_valid`` are low. Beats accepted before the logic entered reset are lost, and a run in progress is not completed. A register request waits without ``reg_ack``. A BIST run is stopped and its status cleared.
-     - ``CONTROL`` is 0, so every slice is disabled and stream ``ready`` stays low until software enables it. A register request that is pending, or that arrives in the first cycle after release, is serviced normally. ``result_valid`` stays low until a result exists.
+     - Every slice, the result chain, the output buffer, the registers and counters are cleared. Stream ``ready`` and ``result_valid`` are low. Beats accepted before the logic entered reset are lost, and a run in progress is not completed. A read that the core performed before ``rst_n`` fell is acknowledged with its data, also while ``rst_n`` is low. A request that the core has not performed when ``rst_n`` falls waits without ``reg_ack``. A BIST run is stopped and its done flag cleared, and BIST_STATUS reads 0 from the second rising edge of ``tck`` after that. A capture before it can still read the status from before the reset, never a mixture of the two.
+     - ``CONTROL`` is 0, so every slice is disabled and stream ``ready`` stays low until software enables it. A register request that waited over the release, or that arrives in the first cycle after it, is serviced normally. ``DRAINED[s]`` is 0 until the fifth ``clk`` edge after ``rst_n`` rises sets it, so a key-range write that the core performs up to that edge, one pending over the release included, is refused and sets ``REFUSED[s]``. ``result_valid`` stays low until a result exists.
    * - ``reg_rst_n``
      - ``reg_ack`` is low and ``reg_rdata`` is 0. A request in progress is dropped, and the core takes no request from two ``clk`` edges after the pin falls until the port's reset has been released. A write that the core had already performed stays performed, and one that it had not yet seen is not performed, so software must repeat a write that a register-port reset cut off.
-     - A request raised in the first cycle after release is held until the core has finished with any request that the reset cut off, and is then serviced normally.
+     - A request that is still high after the release is serviced as a new one. A request raised in the first cycle after release is held until the core has finished with any request that the reset cut off, and is then serviced normally.
    * - ``trst_n``
      - The TAP is in Test-Logic-Reset, the instruction is IDCODE and ``test_mode`` is 0. A BIST run in progress is aborted: the SRAM contents are undefined and the status reports aborted.
      - The TAP starts in Test-Logic-Reset at the first ``tck`` edge. Functional traffic is not affected by a TAP reset, except through an aborted BIST, after which the core must be reset before traffic.
@@ -118,7 +118,7 @@ An owned key never shares a group with a key outside the range.
 
 A key below its predecessor in the same run on the same stream sets the sticky bit ``ORDER_A[s]`` or ``ORDER_B[s]``, and the record is still processed.
 The order check restarts after ``last``.
-The results of a run with an order error are not specified, except that every owned record is counted in exactly one result of that run, and that the run ends with ``result_last`` as usual.
+The results of a run with an order error are not specified, except that every owned record is counted, with its value, in exactly one result of that run that has the record's key, that ``DROPPED`` counts the run's out-of-range records as usual, and that the run ends with ``result_last`` as usual.
 
 Results
 -------
@@ -227,20 +227,22 @@ Register port
    * - ``reg_rdata``
      - out
      - 32
-     - read data, valid while ``reg_ack`` is high
+     - read data, valid while ``reg_ack`` is high after a read. It is loaded only by reads, so with the acknowledge of a write it holds the data of the last read (0 after ``reg_rst_n``).
 
 The port uses a four-phase handshake on ``reg_clk``.
 The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises.
 The DCU performs the access once in the core domain and raises ``reg_ack``.
 The master then drops ``reg_req``, and the DCU drops ``reg_ack``.
 A new request may be raised once ``reg_ack`` is low.
-An access takes about ten ``reg_clk`` cycles from request to acknowledge.
+While both domains are out of reset, ``reg_ack`` rises at most seven ``reg_clk`` cycles after ``reg_req``.
+Without a synchronizer taking an extra edge, as in simulation, it rises after four cycles, or after five when ``reg_req`` rises in the cycle after ``reg_ack`` fell.
 
 Registers
 ---------
 
 Addresses are word addresses.
 An address that is not listed reads 0 and ignores writes, and so does a write to a read-only register.
+Bits that a listed register does not name read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -329,6 +331,7 @@ A slice takes traffic while ``ENABLE[s]`` is 1.
 When ``ENABLE[s]`` is cleared, the slice keeps accepting beats until both of its streams have delivered the same number of ``last`` beats, and then holds both ``ready`` signals low.
 A run that had started on either stream is therefore always completed, and no run is split.
 ``DRAINED[s]`` is 1 when the slice is disabled, its streams have stopped at the same run boundary, and its staging, merge, open group, result FIFO and link to the top are all empty.
+It rises within four ``clk`` cycles of the last of these conditions, counting a cleared ``ENABLE[s]`` from the write.
 ``DRAINED[s]`` does not wait for the output buffer or the output link.
 
 Setting ``ENABLE[s]`` again resumes both streams.
@@ -358,11 +361,11 @@ Where requests meet
    * - ``BIST_START`` while BIST is running
      - Ignored; the run in progress continues.
    * - BIST started while traffic flows
-     - Allowed, but every SRAM is overwritten: results from then on are undefined until the core is reset.
+     - Allowed, and the BIST status is valid, but every SRAM is overwritten, so results from then on are undefined until the core is reset.
    * - TAP reset during BIST
      - BIST stops and reports aborted; the core must be reset before traffic.
    * - Register access while the core is in reset
-     - Waits unacknowledged until the core leaves reset.
+     - As given for ``rst_n`` under Reset of one domain alone.
 
 Test access port
 ----------------
@@ -445,6 +448,7 @@ There is no boundary-scan register at block level: the integrator's chip TAP pro
      - none
 
 Every register shifts least significant bit first, from ``tdi`` towards ``tdo``, and Update-DR has no effect on any of them.
+The current instruction, and with it ``test_mode`` and the BIST start, is updated on the falling edge of ``tck`` in Update-IR and is set back to IDCODE in Test-Logic-Reset.
 
 .. list-table::
    :header-rows: 1
@@ -466,8 +470,13 @@ SRAMs are numbered 12 per slice and then the top's eight: slice ``s`` owns indic
 Within a slice, 0 to 3 are stream A's staging (bank 0 low half, bank 0 high half, bank 1 low half, bank 1 high half), 4 to 7 are stream B's in the same order, and 8 to 11 are the result FIFO's, slot 0 to slot 3.
 The output buffer's are bank 0 slot 0 to 3, then bank 1 slot 0 to 3.
 
-BIST runs March C- on every SRAM at the core clock, with solid 0 and 1 backgrounds, and takes about 2,600 ``clk`` cycles.
-All slices and the top run in parallel.
+BIST runs March C- on every SRAM at the core clock, with solid 0 and 1 backgrounds.
+Each slice and the output buffer have their own engine, and the five run in parallel.
+The start crosses into ``clk`` through a two-flop synchronizer and reaches the engines at the third ``clk`` edge after the falling edge of ``tck`` in Update-IR of BIST_START.
+The engines run for 2,564 ``clk`` cycles from that edge, and the status takes four more, so ``done`` is set at the 2,571st ``clk`` edge after the falling edge.
+``done`` crosses back through a two-flop synchronizer, and a Capture-DR reads it from the third rising edge of ``tck`` after it is set.
+Each synchronizer can take one edge more, so a Capture-DR of BIST_STATUS reads ``done`` = 1 whenever it comes at least 2,572 ``clk`` cycles and then four ``tck`` cycles after the falling edge in Update-IR.
+At 1.35 GHz and 50 MHz that is 1,985 ns, or under 100 ``tck`` cycles.
 BIST overwrites every SRAM, so the core must be reset before traffic follows it.
 
 Access sequences
@@ -502,16 +511,16 @@ The values of ``tms`` and ``tdi`` are those sampled at successive rising edges o
      - Result
    * - Enter scan mode
      - instruction scan of SCAN_MODE, then stay in Run-Test/Idle
-     - ``test_mode`` rises at the last edge of the scan
+     - ``test_mode`` rises at the falling edge of ``tck`` in Update-IR
    * - Leave scan mode
      - instruction scan of any other code, or Test-Logic-Reset, or ``trst_n`` low
-     - ``test_mode`` falls at the last edge of the scan, at the first edge in Test-Logic-Reset, or at once with ``trst_n``
+     - ``test_mode`` falls at the falling edge of ``tck`` in Update-IR, in Test-Logic-Reset, or at once with ``trst_n``
    * - Start BIST
      - instruction scan of BIST_START
-     - the run starts within a few ``clk`` cycles of the last edge; a start during a run is ignored
+     - every engine starts a run, at the time given above. A start during a run is ignored.
    * - Abort BIST
      - Test-Logic-Reset, or ``trst_n`` low, during the run
-     - the run stops with done and aborted set and the SRAM contents undefined
+     - the run stops with done and aborted set and pass 0. The fail map and the first failing index hold only the SRAMs that failed before the abort (0 when none), and the SRAM contents are undefined.
    * - Read pass or fail
      - instruction scan of BIST_STATUS, then data scans of 65 bits until bit 0 (done) reads 1
      - bit 1 is 1 for pass
@@ -571,7 +580,7 @@ Their stream and result ports carry the same fields as the top's, named ``a_*``,
    * - ``rst_n``
      - in
      - 1
-     - core reset from the top's synchronizer, synchronous, active low
+     - core reset from the top's synchronizer, synchronous, active low. ``a_ready``, ``b_ready`` and ``result_valid`` are low from the second ``clk`` edge after ``rst_n`` falls until the second edge after it rises.
    * - ``key_lo``
      - in
      - 32
@@ -583,7 +592,7 @@ Their stream and result ports carry the same fields as the top's, named ``a_*``,
    * - ``enable``
      - in
      - 1
-     - ``ENABLE[s]``
+     - ``ENABLE[s]``, which acts at the next ``clk`` edge. From that edge ``a_ready`` and ``b_ready`` follow the drain rule while it is 0, and ``drained`` is 0 while it is 1.
    * - ``drained``
      - out
      - 1
@@ -591,7 +600,7 @@ Their stream and result ports carry the same fields as the top's, named ``a_*``,
    * - ``order_error_a``, ``order_error_b``
      - out
      - 1 each
-     - one-cycle pulse for each beat that holds an order error
+     - high for one cycle from the second ``clk`` edge after the edge that accepted the beat, for each beat that holds an order error
    * - ``saturated``
      - out
      - 1
@@ -607,7 +616,7 @@ Their stream and result ports carry the same fields as the top's, named ``a_*``,
    * - ``bist_abort``
      - in
      - 1
-     - level: stop BIST now and report aborted
+     - level that stops a BIST run at once and reports it aborted, with no effect while no run is in progress
    * - ``bist_done``
      - out
      - 1

@@ -79,7 +79,7 @@ A beat with ``last`` takes ``count`` records, and a count above 8 is taken as 8.
 
 The order check compares each record with its predecessor on the same stream, the last record of the previous beat included, and restarts after ``last``.
 The lane compares are registered before they are combined.
-``order_error_a`` or ``order_error_b`` pulses for one cycle, two cycles after the beat was accepted, for each beat that holds one or more keys below their predecessor.
+For each beat that holds one or more keys below their predecessor, ``order_error_a`` or ``order_error_b`` pulses at the time that the DCU interface note gives for the slice's ports.
 The records are processed as usual.
 
 Staging
@@ -234,10 +234,11 @@ Register port
 
 The ``reg_clk`` side forwards ``reg_req`` as a level, which crosses into the core domain through a two-flop synchronizer.
 The core samples address, write data and direction from the pins after it has seen the synchronized request, since the master holds them while the request is high.
-The core's acknowledge crosses back through a two-flop synchronizer, and the read data is loaded into a ``reg_clk`` register when the synchronized acknowledge arrives.
+The core's acknowledge crosses back through a two-flop synchronizer, and the read data of a read is loaded into a ``reg_clk`` register when the synchronized acknowledge arrives.
 A new request waits until the core has dropped the acknowledge of the previous one, which covers a request cut off by a register-port reset.
 
-The core's read-data register has a reset, so a write acknowledged before any read returns 0 and not an unknown.
+The core's acknowledge stays high through a core reset until the request drops, and its read data is not cleared by ``rst_n``, so a read that the core performed before the reset is still acknowledged with its data.
+The ``reg_clk`` read-data register is loaded only by reads and is cleared by ``reg_rst_n``, so a write acknowledged before any read returns 0 and not an unknown.
 
 Result chain
 ~~~~~~~~~~~~
@@ -270,7 +271,8 @@ The TAP is the IEEE 1149.1 state machine in the ``tck`` domain, with the instruc
 * The controller state, the instruction register, the mode and start flops and ``tdo`` are reset asynchronously by ``trst_n``, so the block leaves scan mode at power-up with ``tck`` stopped. These flops are DFFASRHQN cells and are kept out of the scan chains.
 * ``tdo`` is launched from a flop on the falling edge of ``tck``, and is 0 outside the Shift states.
 * ``test_mode`` is the decoded SCAN_MODE instruction ANDed with ``trst_n``, so the pin alone turns scan mode off. It is static during test and has no synchronizer.
-* BIST start is a level that rises at Update-IR of BIST_START and falls at the next Capture-IR or Test-Logic-Reset. The core synchronizes it and starts BIST on its rising edge.
+* The current instruction, the scan-mode flop and the BIST start level are loaded on the falling edge of ``tck`` in Update-IR, as IEEE 1149.1 requires, and cleared in Test-Logic-Reset.
+* The BIST start level falls at every Capture-IR, so each instruction scan that loads BIST_START gives a new rising edge. The core synchronizes it and starts BIST on its rising edge.
 * ``bist_abort`` is a level while the TAP is in Test-Logic-Reset, set asynchronously by ``trst_n``. The core synchronizes it, so BIST stops on ``trst_n`` and on a reset through ``tms`` alike.
 
 BIST
@@ -279,8 +281,7 @@ BIST
 Each slice has a March C- engine for its twelve SRAMs, and the top has one for its eight.
 All engines run in parallel at the core clock with solid 0 and 1 backgrounds.
 One pass runs over 256 addresses, and the 64-word staging SRAMs take part only below address 64.
-March C- makes 10 accesses per address, so a run takes about 2,600 ``clk`` cycles.
-The ``tap_bist`` run on the current RTL saw ``done`` within 2,973 ``clk`` cycles of the first BIST_START, which includes the crossings between ``tck`` and ``clk``.
+March C- makes 10 accesses per address, and the run times that follow are given in the DCU interface note.
 
 An engine drives the wrappers' BIST ports from flops and checks each read on the registered all-ones or all-zeros reduction of the wrapper.
 Solid backgrounds and whole-word reductions cannot detect coupling between bits of one word.
@@ -714,8 +715,8 @@ Estimates and measured figures
      - chain lists of the placements
    * - BIST run
      - about 2,600 ``clk`` cycles
-     - done within 2,973 cycles of BIST_START
-     - ``tap_bist``
+     - 2,564 ``clk`` cycles per engine
+     - RTL simulation of the start, as the DCU interface note derives
    * - Static IR drop
      - within 0.6% and 1.8%
      - slice 0.48%; top 1.37% on VDD and 1.47% on VSS with the slices' power
