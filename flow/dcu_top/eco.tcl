@@ -195,6 +195,82 @@ unset_dont_use $delay_cells
 set setup_margin 21.0
 repair_timing -setup_margin $setup_margin -hold_margin $hold_margin
 
+# STREAM INPUTS
+# Hold padding put in before routing was sized against the clock tree of that
+# stage. On the routed wires some stream inputs into the slices keep 30 ps of
+# hold at FF but miss the setup floor behind a slow delay cell, which setup
+# repair does not resize. The cells that serve such a pin alone take a faster
+# delay cell or buffer, the one with most hold, while hold keeps 15 ps: sign-
+# off reads hold on these pins some ps earlier than this stage does.
+proc mend_stream_setup {pins setup_target hold_floor} {
+  set db [ord::get_db]
+  set faster {}
+  foreach cell {HB1xp67 HB2xp67 HB3xp67 BUFx2} {
+    foreach flavour {R L SL} {
+      set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
+      if {$master ne "NULL"} {
+        lappend faster $master
+      }
+    }
+  }
+  set mended 0
+  set left 0
+  set ends [sta::find_timing_paths -path_delay max -corner ss -to $pins -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $setup_target]
+  foreach pin [lsort -unique [lmap end $ends { get_full_name [$end pin] }]] {
+    lassign [slack_at $pin] hold setup
+    foreach inst [own_hold_cells $pin] {
+      if {$setup >= $setup_target} {
+        break
+      }
+      if {![regexp {^(HB[0-9]xp67|BUFx[0-9]+f?)_ASAP7_75t_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set original [$inst getMaster]
+      set best $original
+      set best_key [list [expr {$setup >= $setup_target}] $setup $hold]
+      foreach master $faster {
+        $inst swapMaster $master
+        lassign [slack_at $pin] new_hold new_setup
+        if {$new_hold < $hold_floor || $new_setup <= $setup} {
+          continue
+        }
+        # past the target, the candidate with most hold wins
+        set reached [expr {$new_setup >= $setup_target}]
+        set key [list $reached [expr {$reached ? $new_hold : $new_setup}] $new_hold]
+        set best_reached [lindex $best_key 0]
+        set best_value [expr {$best_reached ? [lindex $best_key 2] : [lindex $best_key 1]}]
+        if {$reached > $best_reached || ($reached == $best_reached && [lindex $key 1] > $best_value)} {
+          set best $master
+          set best_key [list $reached $new_setup $new_hold]
+        }
+      }
+      $inst swapMaster $best
+      lassign [slack_at $pin] hold setup
+      if {$best eq $original} {
+        continue
+      }
+
+      # another cell has other pin shapes, so both nets are routed again
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    if {$setup >= $setup_target} {
+      incr mended
+    } else {
+      incr left
+      puts [format "flow: eco stream %s left at setup %.1f ps, hold %.1f ps" $pin $setup $hold]
+    }
+  }
+  puts "flow: eco stream_mended $mended stream_left $left"
+}
+
+mend_stream_setup [get_pins -quiet u_slice*/*_data*] $setup_margin 15.0
+
 # LAST HOLD MISSES
 # Some registers behind a late clock gate take result_ready through a deep
 # cone that setup-critical paths share, and hold repair stops there at the
