@@ -235,7 +235,6 @@ The DCU performs the access once in the core domain and raises ``reg_ack``.
 The master then drops ``reg_req``, and the DCU drops ``reg_ack``.
 A new request may be raised once ``reg_ack`` is low.
 While both domains are out of reset, ``reg_ack`` rises at most seven ``reg_clk`` cycles after ``reg_req``.
-Without a synchronizer taking an extra edge, as in simulation, it rises after four cycles, or after five when ``reg_req`` rises in the cycle after ``reg_ack`` fell.
 
 Registers
 ---------
@@ -448,7 +447,7 @@ There is no boundary-scan register at block level: the integrator's chip TAP pro
      - none
 
 Every register shifts least significant bit first, from ``tdi`` towards ``tdo``, and Update-DR has no effect on any of them.
-The current instruction, and with it ``test_mode`` and the BIST start, is updated on the falling edge of ``tck`` in Update-IR and is set back to IDCODE in Test-Logic-Reset.
+The current instruction, and with it ``test_mode`` and the BIST start, is updated on the falling edge of ``tck`` in Update-IR. It is set back to IDCODE on the falling edge of ``tck`` in Test-Logic-Reset, and at once while ``trst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +513,7 @@ The values of ``tms`` and ``tdi`` are those sampled at successive rising edges o
      - ``test_mode`` rises at the falling edge of ``tck`` in Update-IR
    * - Leave scan mode
      - instruction scan of any other code, or Test-Logic-Reset, or ``trst_n`` low
-     - ``test_mode`` falls at the falling edge of ``tck`` in Update-IR, in Test-Logic-Reset, or at once with ``trst_n``
+     - ``test_mode`` falls at the falling edge of ``tck`` in Update-IR or in Test-Logic-Reset, or at once with ``trst_n``
    * - Start BIST
      - instruction scan of BIST_START
      - every engine starts a run, at the time given above. A start during a run is ignored.

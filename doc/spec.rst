@@ -719,7 +719,7 @@ Estimates and measured figures
    * - BIST run
      - about 2,600 ``clk`` cycles
      - 2,564 ``clk`` cycles per engine
-     - RTL simulation of the start, as the DCU interface note derives
+     - run 27, RTL simulation from the falling edge of ``tck`` in Update-IR
    * - Static IR drop
      - within 0.6% and 1.8%
      - slice 0.48%; top 1.37% on VDD and 1.47% on VSS with the slices' power
