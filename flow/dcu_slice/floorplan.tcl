@@ -27,6 +27,8 @@ set core_height [expr {ceil(max($ratio_height, $least_height) / 2.16) * 2.16}]
 set least_width [expr {max(4 * [lindex $result_sram 0] + 2 * $result_channel,
   2 * [lindex $staging_sram 0]) + $sram_gap_x}]
 set core_width [expr {ceil(max($core_area / $core_height, $least_width) / 0.432) * 0.432}]
+puts [format "flow: derived core %.2f x %.2f um" $core_width $core_height]
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set top_ratio_reached [expr {(4 * $die_width + $top_extra_width) / ($die_height + $top_extra_height)}]

@@ -6,6 +6,11 @@ set macro_area 18067.0               ;# eight 64x256 and four 256x128 SRAMs, um2
 set cell_growth 1.20
 set target_utilization 0.66
 
+# The outline was fixed at RTL freeze, and the specification's limit holds the
+# die to 48,300 um2, so the core keeps that size when the RTL changes. The
+# derivation above still runs and is reported beside it.
+set frozen_core {155.088 298.08}     ;# um, width and height
+
 # Height follows the top's outline of about 2.2:1, with the four slices in a
 # row: die width 4 W + 40 + 92 (three 10 um channels, the 10 um gap and the
 # output-buffer column) and die height 5 + H + 45 (south margin and north
