@@ -233,7 +233,7 @@ Slice ``s`` takes bits ``24s`` to ``24s+23`` and the top's own chains bits 96 to
 Each chain ends in a lockup latch, and a latch also sits where a top chain changes clock.
 The TAP's flops are not in any chain.
 
-The figures below come from the chain lists traced from the routed layout of commit 5b41787.
+The figures below come from the chain lists traced from the routed layout of commit 92525ce (run 27).
 
 .. list-table::
    :header-rows: 1
@@ -248,12 +248,12 @@ The figures below come from the chain lists traced from the routed layout of com
      - One load at 100 MHz
    * - each slice
      - 24
-     - 20,581
-     - 857 to 858
-     - 0.12%
+     - 21,098
+     - 879 to 880
+     - 0.11%
      - 24
      - ``clk``
-     - 8.58 us
+     - 8.80 us
    * - the top's own
      - 8
      - 14,980
@@ -264,8 +264,8 @@ The figures below come from the chain lists traced from the routed layout of com
      - 18.73 us
    * - the whole block
      - 104
-     - 97,304
-     - 857 to 1,873
+     - 99,372
+     - 879 to 1,873
      - (by level)
      - 106
      -

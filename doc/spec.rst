@@ -28,11 +28,11 @@ The merge elaborates for ``LANES`` = 4 or 8 only, and any other value stops elab
 We set ``LANES`` = 8.
 The trial synthesis of the slice at 8 lanes gave 60,937 cells (18,161 flops), against the estimate of 70,000 and well below the 110,000 cells that sign-off can run in one level on our 48 GB machines.
 The cell count at 4 lanes was not recorded.
-The current RTL synthesizes to 63,715 cells (20,581 flops) at 8 lanes.
+The current RTL synthesizes to 65,403 cells (21,098 flops) at 8 lanes.
 
-The plan put the top at 28,000 cells, and it synthesized to 41,501 before run 25 and to 41,294 since (41,282 standard cells, 8 SRAMs and the 4 slices; 15,063 flops).
+The plan put the top at 28,000 cells, and it synthesized to 41,501 before run 25, to 41,294 in runs 25 and 26, and to 41,761 since run 27 (41,749 standard cells, 8 SRAMs and the 4 slices; 15,063 flops).
 The plan counted the output buffer's storage as SRAM and the result chain as two-entry skid buffers, but each output-buffer entry also keeps its beat in flops on the way in and out of the SRAMs, and each stop holds its own 512-bit data path.
-We keep the design as it is and correct the plan to about 41,300 cells, under the locked ceiling of 56,000.
+We keep the design as it is and correct the plan to about 41,800 cells, under the locked ceiling of 56,000.
 The table gives each unit's share of the current build.
 A cell that synthesis named after a unit belongs to it; any other combinational cell counts with the unit whose registers, latches, clock gates or SRAMs it feeds, as port logic if it feeds only output ports or slice pins, and as shared if it feeds more than one unit.
 The shares given before run 25 were of the 41,501-cell build, from a count whose script was not kept and whose rule for port logic differed (1,442 cells there against 328 here).
@@ -452,8 +452,8 @@ Item                       Slice                            Top
 =========================  ===============================  =================================
 Chains                     24 (``scan_in[24s+23:24s]``)     8 (``scan_in[103:96]``)
 Length spread              within 2%                        within 2%
-Flops in chains            20,581                           14,976 (14,938 ``clk``, 38 ``reg_clk``)
-Chain length               857 to 858                       1,872
+Flops in chains            21,098                           14,976 (14,938 ``clk``, 38 ``reg_clk``)
+Chain length               879 to 880                       1,872
 =========================  ===============================  =================================
 
 The figures come from the chain lists of the slice placement and the top placement.
@@ -686,11 +686,11 @@ Estimates and measured figures
      - Run
    * - Slice cells, ``LANES``
      - 70,000, 8 lanes
-     - 60,937 at 8 lanes (63,715 on the current RTL)
+     - 60,937 at 8 lanes (65,403 on the current RTL)
      - trial synthesis
    * - Top cells
      - 28,000 in the first plan, 41,500 corrected
-     - 41,294 (41,501 before run 25; the units' shares are given above)
+     - 41,761 (41,294 in runs 25 and 26, 41,501 before; the units' shares are given above)
      - top synthesis
    * - Slice outline
      - 151.3 x 292.8 um
@@ -714,7 +714,7 @@ Estimates and measured figures
      - none
    * - Chain lengths and shift time
      - 750 and 1,100 flops, 11 us per load
-     - 858 and 1,872 flops, 18.7 us per load
+     - 880 and 1,872 flops, 18.7 us per load
      - chain lists of the placements
    * - BIST run
      - about 2,600 ``clk`` cycles
