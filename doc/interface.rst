@@ -227,7 +227,7 @@ Register port
    * - ``reg_rdata``
      - out
      - 32
-     - read data, valid while ``reg_ack`` is high after a read. It is loaded only by reads, so with the acknowledge of a write it holds the data of the last read (0 after ``reg_rst_n``).
+     - read data, valid while ``reg_ack`` is high after a read
 
 The port uses a four-phase handshake on ``reg_clk``.
 The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises.

@@ -237,11 +237,11 @@ Register port
 
 The ``reg_clk`` side forwards ``reg_req`` as a level, which crosses into the core domain through a two-flop synchronizer.
 The core samples address, write data and direction from the pins after it has seen the synchronized request, since the master holds them while the request is high.
-The core's acknowledge crosses back through a two-flop synchronizer, and the read data of a read is loaded into a ``reg_clk`` register when the synchronized acknowledge arrives.
+The core's acknowledge crosses back through a two-flop synchronizer, and the read data is loaded into a ``reg_clk`` register when the synchronized acknowledge arrives.
 A new request waits until the core has dropped the acknowledge of the previous one, which covers a request cut off by a register-port reset.
 
-The core's acknowledge stays high through a core reset until the request drops, and its read data is not cleared by ``rst_n``, so a read that the core performed before the reset is still acknowledged with its data.
-The ``reg_clk`` read-data register is loaded only by reads and is cleared by ``reg_rst_n``, so a write acknowledged before any read returns 0 and not an unknown.
+The core's acknowledge stays high through a core reset until the request drops, and ``rst_n`` clears the core's read data only while no acknowledge is high, so a read that the core performed before the reset is still acknowledged with its data, and a write acknowledged before any read returns 0 and not an unknown.
+The ``reg_clk`` read-data register is cleared by ``reg_rst_n``.
 
 Result chain
 ~~~~~~~~~~~~

@@ -18,7 +18,8 @@ module dcu_reg_bridge (
   output reg        access_write,
   output reg [9:0]  access_addr,
   output reg [31:0] access_wdata,
-  input      [31:0] access_rdata
+  input      [31:0] access_rdata,
+  output            access_acked       // an access is acknowledged and its request still high
 );
 
   reg        request_q;                // request forwarded to the core
@@ -55,12 +56,11 @@ module dcu_reg_bridge (
     end
   end
 
-  // The core holds its read data while its acknowledge is high. Only reads
-  // load it, because a write's acknowledge says nothing of the core's read data.
+  // The core holds its read data while its acknowledge is high.
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       rdata_q <= 32'd0;
-    end else if (request_q & core_ack_sync & ~reg_write) begin
+    end else if (request_q & core_ack_sync) begin
       rdata_q <= access_rdata;
     end
   end
@@ -118,5 +118,6 @@ module dcu_reg_bridge (
   end
 
   assign access_valid = access_q;
+  assign access_acked = core_ack;
 
 endmodule

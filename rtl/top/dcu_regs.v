@@ -9,6 +9,7 @@ module dcu_regs (
   input      [9:0]   access_addr,
   input      [31:0]  access_wdata,
   output reg [31:0]  access_rdata,
+  input              access_acked,
 
   // SLICE STATUS
   input      [3:0]   drained,
@@ -253,10 +254,15 @@ module dcu_regs (
     end
   end
 
-  // No reset, so that a read acknowledged before a core reset keeps its data
-  // while the register port samples it.
+  // The reset clears the read data only while no acknowledge is high, so that
+  // a read acknowledged before a core reset keeps its data while the register
+  // port samples it.
   always @(posedge clk) begin
-    if (do_read) begin
+    if (!rst_n) begin
+      if (!access_acked) begin
+        access_rdata <= 32'd0;
+      end
+    end else if (do_read) begin
       access_rdata <= read_value;
     end
   end
