@@ -174,7 +174,7 @@ The specification allows 3% static drop per rail at 1.25 times the workload's po
 Static drop scales with current, so that is 2.4% at the workload's power, and since the drops of the two levels add, it is shared as 0.6% for the slices and 1.8% for the top.
 The analysis takes the SRAMs at 3 mW per 64x256 and 5 mW per 256x128, which is 216 mW for the block's 32 and 24 macros.
 The cell power comes from the workload run's activity.
-The slice's drop was 0.48% in its whole sign-off run, and the top's 1.37% on VDD and 1.47% on VSS in its IR check, alone (run 25) and in the whole run (run 26) on the current layout (the previous layout's whole run read 0.75% per rail, a difference not traced), with the slices' power drawn through it, within its 1.8% share. The README's Status section names the runs.
+The slice's drop was 0.51% on VDD and 0.48% on VSS in its whole sign-off run, and the top's 1.37% on VDD and 1.47% on VSS in its IR check with the slices' power drawn through it (run 27), within its 1.8% share. The README's Status section names the runs.
 
 Programming
 -----------
@@ -335,7 +335,7 @@ To time the slices flat instead, the slice's netlist takes the place of its LEF 
 
 The following are estimates or are not signed off:
 
-- The block is not signed off: the top's last whole run, on the previous layout, failed ``levels`` alone, and the whole run of the top on its current layout passed 23 checks, drc, lvs and slack among them, and was stopped before its end (run 26); the stream inputs into the slices keep at least 14.8 ps of setup and of hold at sign-off and in flat timing. The views come from the current layout, and the README states the sign-off status.
+- The block is not signed off: the slice's whole run passed on its current layout, and the top's checks on its layout passed but for ``mutants`` (25 of 30 caught) and ``levels``, with the mode audits not yet run (run 27). The stream inputs into the slices keep +15.6 ps of setup and at least +9.6 ps of hold at sign-off, and +15.7 and +18.3 ps in flat timing. The views come from the current layout, and the README states the sign-off status.
 - The SRAMs' timing views exist for the typical corner only and serve all three corners with a 10% derate either way, so every timing figure on an SRAM path, in the Liberty views too, is an estimate.
 - The kit's extraction rules hold a single model, so the one SPEF per level serves SS, TT and FF alike.
 - The written constraints name the SS library's ``BUFx2_ASAP7_75t_R`` as the driver of every input at every corner.

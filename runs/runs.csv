@@ -50,3 +50,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 25_top_layout,2026-12-24,dcu_top,sign-off slack,5.3,,12.6,,,275600.0,66380,"Layout of 07a4717 (R2 with the constraints read again after stitching): slack 84/84; stream +14.8/+16.8 sign-off, +23.8/+20.6 flat; ECO +1.6/+12.8; flat +5.4/+8.5; 14,808 delay cells."
 26_top_whole_run_old_fill,2026-12-24,dcu_top,sign-off,5.3,,12.6,,0,275600.0,66380,"Whole run on the layout of 07a4717, two-site fill only (1,623,221 fillers, 446 MB database in sign-off): timing sessions and audits one at a time; 21 checks passed, stopped at 2 h 56 min in the first audit."
 26_top_whole_run_decap_fill,2026-12-24,dcu_top,sign-off,5.3,,12.6,,0,275600.0,66380,"Whole run on def7df9, decap fill (211,971 fill cells, 131 MB): 23 checks passed incl. drc, lvs, slack, ir 1.37/1.47%; func/shift/capture audits done at 2 h 16 min; stopped at 2 h 40 min with bist audit half done; no verdict. Flat +6.6/+11.3, stream +25.1/+22.7."
+27_slice_outline_derived,2026-12-24,dcu_slice,whole sign-off,20.6,,11.0,,0,48728.0,80217,"Layout of the mended RTL (commit cdf15cb) with the outline derived from cell area: 27 checks passed, goals failed (die 48,728 um2 > 48,300); superseded by the frozen outline."
+27_top_stream_mend_first,2026-12-24,dcu_top,sign-off slack,0.67,,3.4,,,,,"Top over the widened slice, ECO stream-input resize on data pins (c5352e7): slack 84/84; before the resize -0.69 ps on three stream pins; widened to valid/last/count pins -0.26 ps (stream2_a_valid), not kept; flat hold -8.9 ps."
+27_slice_signoff,2026-12-24,dcu_slice,whole sign-off,13.9,,12.7,,0,48205.0,81913,"Layout of 92525ce (outline frozen): SIGNOFF PASS dcu_slice, 28 passed, 1 h 16 min; ir 0.51/0.48%, port skew 24.8 ps; mutants 27/30, 18/20; 10,396 delay cells."
+27_top_checks,2026-12-24,dcu_top,sign-off without mode audits,15.6,,8.6,,0,275602.0,65631,"Layout of 079af05: 23 passed, mutants failed (25/30), levels open (slice report older than the top RTL that its bench reads); crossings failed on 92525ce's top (reg_write into a reg_clk enable), mended; ir 1.37/1.47%; flat +9.3/+12.8, stream +15.7/+18.3; 15,093 delay cells."
