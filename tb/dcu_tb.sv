@@ -1644,6 +1644,15 @@ module dcu_tb;
     @(posedge clk);
     #(clk_period_ns * 0.4);
     rst_n = 0;
+    // before the next edge: in scan mode the output link's reset comes from
+    // the pin itself, so result_valid is low at once; outside it the
+    // synchronizer holds it high until the second edge
+    #(clk_period_ns * 0.2);
+    if (scan) begin
+      if (result_valid !== 1'b0) report_error("in scan mode result_valid stayed high with rst_n low, before a clock edge");
+    end else begin
+      if (result_valid !== 1'b1) report_error("result_valid fell with rst_n before any clock edge, outside scan mode");
+    end
     @(posedge clk);
     #(clk_period_ns * 0.1);
     if (scan) begin
