@@ -122,7 +122,7 @@ Second review
      - A TAP reset does nothing while ``tck`` is stopped, so the block can power up in scan mode.
      - high
      - The TAP's state, instruction and mode flops are reset asynchronously by ``trst_n``, and ``test_mode`` is also gated by the pin.
-     - ``reset_tap`` (power-up with ``tck`` stopped, and ``trst_n`` ending scan mode)
+     - ``reset_tap`` (power-up with ``tck`` stopped, ``trst_n`` ending scan mode, and in scan mode ``result_valid`` low with ``rst_n`` before any clock edge)
    * - R2-2
      - The output-buffer SRAMs were turned by 90 degrees, which a FinFET process does not allow, and four abreast need 84 um of depth against a 55 um strip.
      - high

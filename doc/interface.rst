@@ -39,6 +39,7 @@ The domains may leave reset in either order.
 At power-up the register port's flops hold arbitrary values until ``reg_rst_n`` has reached them, so the core takes a register request only once both the ``reg_rst_n`` pin and the port's synchronized reset, each brought into ``clk`` through two flops, are high.
 
 In scan mode (``test_mode`` = 1) the core and register-port reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n`` drive the reset directly from the pins.
+The output link's reset copy is bypassed too, so in scan mode ``result_valid`` is low as soon as ``rst_n`` is, before any clock edge, and the logic enters reset at the next ``clk`` edge.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
