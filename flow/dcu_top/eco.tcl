@@ -184,6 +184,88 @@ set before [eco_net_pins]
 set hold_margin 10.0
 set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
 global_route -start_incremental
+
+# CHAIN-END LATCHES
+# The latch that ends each scan chain drives a scan output, so it is a port
+# register, which sign-off holds within 5% of the period (37 ps) of the mean
+# arrival over all of clk's sinks. On the routed wires these latches were the
+# latest sinks of the die, 17 to 54 ps after that mean at SS (run 28). Each
+# one that is later than the mean takes its clock from the net above its
+# driver, one level at a time, while that brings it nearer the mean; a
+# buffer left without a load goes. The moved pins' nets are routed again
+# below.
+proc chain_end_latches {} {
+  set last [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^scan_lockup_([0-9]+)_([0-9]+)$} [$inst getName] -> chain part]} {
+      if {![dict exists $last $chain] || [dict get $last $chain] < $part} {
+        dict set last $chain $part
+      }
+    }
+  }
+  return [lmap chain [lsort -integer [dict keys $last]] {format "scan_lockup_%d_%d/CLK" $chain [dict get $last $chain]}]
+}
+
+# A lockup latch opens on the falling edge of clk, and sign-off counts its
+# arrival on that edge, less half the period. Through the tree the falling
+# edge arrives some 40 ps later than the rising one at SS, which the tree
+# builder balances, so every latch stood after the mean.
+proc latch_open_arrival_ps {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $pin]]
+  if {![regexp {\(clk v\) r \S+ f ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+    error "latch_open_arrival_ps: no falling clock arrival at $pin"
+  }
+  set fall [sta::time_sta_ui [lindex [[lindex [get_clocks clk] 0] waveform] 1]]
+  return [expr {($early + $late) / 2.0 - $fall}]
+}
+
+# The mean is taken once: eight latches among some 15,000 sinks hardly move it
+proc raise_clock_sink {pin_name corner mean} {
+  set block [ord::get_db_block]
+  set offset [expr {[latch_open_arrival_ps $pin_name $corner] - $mean}]
+  set start $offset
+  while {$offset > 0.0} {
+    set iterm [$block findITerm $pin_name]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set upper [[[$driver getInst] findITerm A] getNet]
+    if {[$upper getFirstOutput] eq "NULL"} {
+      break
+    }
+    $iterm disconnect
+    $iterm connect $upper
+    set moved [expr {[latch_open_arrival_ps $pin_name $corner] - $mean}]
+    if {abs($moved) >= abs($offset)} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+    set offset $moved
+    set loads 0
+    foreach load [$net getITerms] {
+      if {[$load getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      puts "flow: eco chain-end latch $pin_name: [[$driver getInst] getName] removed"
+      odb::dbInst_destroy [$driver getInst]
+      odb::dbNet_destroy $net
+    }
+  }
+  puts [format "flow: eco chain-end latch %s at %+.1f ps from the mean at %s (%+.1f ps before)" \
+    $pin_name $offset $corner $start]
+}
+
+set sink_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] ss]]
+puts [format "flow: eco mean clock arrival at ss %.1f ps" $sink_mean]
+foreach latch_pin [chain_end_latches] {
+  raise_clock_sink $latch_pin ss $sink_mean
+}
+
 unset_dont_use $delay_cells
 # Setup and hold are repaired together on the routed wires. The stream inputs
 # into the slices have a narrow window between setup at SS and hold at FF,
@@ -299,6 +381,11 @@ save_stage eco
 # ROUTED TIMING
 extract_parasitics -ext_model_file $rules -for_timing
 read_sdc $::env(FLOW_SDC)
+set sink_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] ss]]
+foreach latch_pin [chain_end_latches] {
+  puts [format "flow: eco routed chain-end latch %s at %+.1f ps from the mean at ss" \
+    $latch_pin [expr {[latch_open_arrival_ps $latch_pin ss] - $sink_mean}]]
+}
 report_stage eco
 report_corners eco
 report_block_clocks eco
