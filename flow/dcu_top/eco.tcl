@@ -191,9 +191,11 @@ global_route -start_incremental
 # arrival over all of clk's sinks. On the routed wires these latches were the
 # latest sinks of the die, 17 to 54 ps after that mean at SS (run 28). Each
 # one that is later than the mean takes its clock from the net above its
-# driver, one level at a time, while that brings it nearer the mean; a
-# buffer left without a load goes. The moved pins' nets are routed again
-# below.
+# driver, one level at a time, while that brings it nearer the mean and
+# the latch's clock slew stays within 45 ps at SS; a buffer left without a
+# load goes. The extracted wires do not reach a moved pin, so the moves are
+# judged on estimated wires, and the routed wires are extracted again after
+# them. The moved pins' nets are routed again below.
 proc chain_end_latches {} {
   set last [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -220,7 +222,7 @@ proc latch_open_arrival_ps {pin corner} {
 }
 
 # The mean is taken once: eight latches among some 15,000 sinks hardly move it
-proc raise_clock_sink {pin_name corner mean} {
+proc raise_clock_sink {pin_name corner mean slew_limit} {
   set block [ord::get_db_block]
   set offset [expr {[latch_open_arrival_ps $pin_name $corner] - $mean}]
   set start $offset
@@ -237,10 +239,15 @@ proc raise_clock_sink {pin_name corner mean} {
     }
     $iterm disconnect
     $iterm connect $upper
+    estimate_parasitics -placement
     set moved [expr {[latch_open_arrival_ps $pin_name $corner] - $mean}]
-    if {abs($moved) >= abs($offset)} {
+    set slew [get_property [get_pins $pin_name] slew_max]
+    if {abs($moved) >= abs($offset) || $slew > $slew_limit} {
+      puts [format "flow: eco chain-end latch %s stays: %+.1f ps and %.1f ps of slew one level up" \
+        $pin_name $moved $slew]
       $iterm disconnect
       $iterm connect $net
+      estimate_parasitics -placement
       break
     }
     set offset $moved
@@ -260,11 +267,14 @@ proc raise_clock_sink {pin_name corner mean} {
     $pin_name $offset $corner $start]
 }
 
+estimate_parasitics -placement
 set sink_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] ss]]
 puts [format "flow: eco mean clock arrival at ss %.1f ps" $sink_mean]
 foreach latch_pin [chain_end_latches] {
-  raise_clock_sink $latch_pin ss $sink_mean
+  raise_clock_sink $latch_pin ss $sink_mean 45.0
 }
+extract_parasitics -ext_model_file $rules -for_timing
+read_sdc $::env(FLOW_SDC)
 
 unset_dont_use $delay_cells
 # Setup and hold are repaired together on the routed wires. The stream inputs
@@ -383,8 +393,9 @@ extract_parasitics -ext_model_file $rules -for_timing
 read_sdc $::env(FLOW_SDC)
 set sink_mean [::clock_arrival::mean [dict get [::clock_arrival::sinks clk] ss]]
 foreach latch_pin [chain_end_latches] {
-  puts [format "flow: eco routed chain-end latch %s at %+.1f ps from the mean at ss" \
-    $latch_pin [expr {[latch_open_arrival_ps $latch_pin ss] - $sink_mean}]]
+  puts [format "flow: eco routed chain-end latch %s at %+.1f ps from the mean at ss, slew %.1f ps" \
+    $latch_pin [expr {[latch_open_arrival_ps $latch_pin ss] - $sink_mean}] \
+    [get_property [get_pins $latch_pin] slew_max]]
 }
 report_stage eco
 report_corners eco
