@@ -335,7 +335,7 @@ To time the slices flat instead, the slice's netlist takes the place of its LEF 
 
 The following are estimates or are not signed off:
 
-- The block is not signed off: the slice's whole run passed on its current layout, and the top's whole run failed ``clocks``, whose port-register skew on ``clk`` is 51.9 ps at SS against 37.0 ps at the latch that ends scan chain 7; ``mutants`` and ``levels`` met their bars there and failed only on two open-item rows left from before, now removed (run 28). The stream inputs into the slices keep +15.6 ps of setup and +13.7 ps of hold at sign-off's corners, and +15.7 and +18.3 ps in flat timing. The views come from the current layout, and the README states the sign-off status.
+- The block is not signed off: the slice's whole run passed on its current layout, and the top's whole run on the layout before the current one failed ``clocks``, whose port-register skew on ``clk`` was 51.9 ps at SS against 37.0 ps at the latches that end the scan chains; ``mutants`` and ``levels`` met their bars there and failed only on two open-item rows left from before, now removed. The current top layout moves those latches up the clock tree; sign-off's slack and layout checks pass on it, and its whole run is still to be made (run 28). The stream inputs into the slices keep +13.6 ps of hold at sign-off's FF corner, and +16.0 and +18.1 ps of setup and hold in flat timing. The views come from the current layout, and the README states the sign-off status.
 - The SRAMs' timing views exist for the typical corner only and serve all three corners with a 10% derate either way, so every timing figure on an SRAM path, in the Liberty views too, is an estimate.
 - The kit's extraction rules hold a single model, so the one SPEF per level serves SS, TT and FF alike.
 - The written constraints name the SS library's ``BUFx2_ASAP7_75t_R`` as the driver of every input at every corner.

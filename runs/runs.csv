@@ -56,3 +56,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 27_top_checks,2026-12-24,dcu_top,sign-off without mode audits,15.6,,8.6,,0,275602.0,65631,"Layout of 079af05: 23 passed, mutants failed (25/30), levels open (slice report older than the top RTL that its bench reads); crossings failed on 92525ce's top (reg_write into a reg_clk enable), mended; ir 1.37/1.47%; flat +9.3/+12.8, stream +15.7/+18.3; 15,093 delay cells."
 28_slice_signoff,2026-12-25,dcu_slice,whole sign-off,13.9,,12.7,,0,48205.0,81913,"Layout of 92525ce with the bench of 95e3404 (scan-mode result_valid check): SIGNOFF PASS dcu_slice, 28 passed, 1 h 17 min; figures as run 27."
 28_top_signoff,2026-12-25,dcu_top,whole sign-off,15.6,,8.6,,0,275603.0,65631,"Layout of 079af05, bench of 95e3404: SIGNOFF FAIL, 26 passed; mutants 26/30 and levels passed but failed on stale pending rows; clocks failed on port skew (scan_lockup_7_2 51.9 ps at SS, 37.0 allowed); audits pass otherwise; 2 h 25 min; stream hold at FF +13.7 ps read on sign-off's parasitics."
+28_top_latch_eco,2026-12-25,dcu_top,sign-off slack and layout checks,18.0,,8.4,,0,275603.0,65686,"Layout of 8352fa4, chain-end latches moved up the tree in the ECO stage: parasitics, slack, electrical, corners, lvs, routing, placement, structure, equiv pass; port registers -19.2 to +26.9 ps of the mean at SS from the slack sessions (not the clocks check); clock-pin slew 27.5 ps at TT; a first version (89b269c) left 56 ps of slew at TT; flat +9.3/+12.8."
