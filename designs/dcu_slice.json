@@ -68,7 +68,7 @@
       "+test=stalls +seed=2",
       "+test=drain",
       "+test=reset_core,reset_read",
-      "+test=reset_reg",
+      "+test=reg_first_write,reset_reg",
       "+test=reset_tap",
       "+test=tap_bist,reset_status,tap_update"
     ],

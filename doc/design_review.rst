@@ -5,7 +5,7 @@ The specification was reviewed in its first form before design work, by working 
 Each row below gives the failing case, its severity, the fix as built (or the reason for none) and the runs that cover it.
 
 Testbench runs are named by their ``+test=`` plusarg, and a run may chain several tests.
-The tests that exist are ``workload``, ``peak``, ``rate``, ``runs``, ``ranges``, ``order``, ``stalls`` (seeds 1 and 2), ``drain``, ``reset_core``, ``reset_read``, ``reset_reg``, ``reset_tap``, ``tap_bist``, ``reset_status`` and ``tap_update``, in twelve runs.
+The tests that exist are ``workload``, ``peak``, ``rate``, ``runs``, ``ranges``, ``order``, ``stalls`` (seeds 1 and 2), ``drain``, ``reset_core``, ``reset_read``, ``reg_first_write``, ``reset_reg``, ``reset_tap``, ``tap_bist``, ``reset_status`` and ``tap_update``, in twelve runs.
 All of them pass, and each checks every output beat against the model and asserts that no handshake completes while its domain is in reset.
 Line and branch coverage pass at both levels.
 Mutant testing passes at both levels, with 27 of 30 drawn mutants caught and 17 of 20 in control logic, as run 10 records. The survivors that remain, and why no test reaches them, are listed there.

@@ -36,7 +36,7 @@ A neighbour that samples them on the same clock sees a clean value.
 ``trst_n`` resets the TAP controller, its instruction register and the mode flops asynchronously, with or without ``tck`` running, as IEEE 1149.1 requires.
 
 The domains may leave reset in either order.
-At power-up the register port's flops hold arbitrary values until ``reg_rst_n`` has reached them, so the core takes a register request only once both the ``reg_rst_n`` pin and the port's synchronized reset, each brought into ``clk`` through two flops, are high.
+At power-up the register port's flops hold arbitrary values until ``reg_rst_n`` has reached them, so the core takes a register request only once both the ``reg_rst_n`` pin and the port's synchronized reset, each brought into ``clk`` through two flops, are high, and the core's acknowledge is held low while the pin, so brought in, is low.
 
 In scan mode (``test_mode`` = 1) the core and register-port reset synchronizers are bypassed, so ``rst_n`` and ``reg_rst_n`` drive the reset directly from the pins.
 The output link's reset copy is bypassed too, so in scan mode ``result_valid`` is low as soon as ``rst_n`` is, before any clock edge, and the logic enters reset at the next ``clk`` edge.
@@ -228,7 +228,7 @@ Register port
    * - ``reg_rdata``
      - out
      - 32
-     - read data, valid while ``reg_ack`` is high after a read
+     - read data, valid while ``reg_ack`` is high after a read; 0 while ``reg_ack`` is high after a write
 
 The port uses a four-phase handshake on ``reg_clk``.
 The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises.

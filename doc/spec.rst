@@ -240,8 +240,9 @@ The core samples address, write data and direction from the pins after it has se
 The core's acknowledge crosses back through a two-flop synchronizer, and the read data is loaded into a ``reg_clk`` register when the synchronized acknowledge arrives.
 A new request waits until the core has dropped the acknowledge of the previous one, which covers a request cut off by a register-port reset.
 
-The core's acknowledge stays high through a core reset until the request drops, and ``rst_n`` clears the core's read data only while no acknowledge is high, so a read that the core performed before the reset is still acknowledged with its data, and a write acknowledged before any read returns 0 and not an unknown.
-The ``reg_clk`` read-data register is cleared by ``reg_rst_n``.
+The core's acknowledge stays high through a core reset until the request drops, and falls while the ``reg_rst_n`` pin, brought into ``clk`` through two flops, is low, so that its power-up value does not outlast a core reset that runs while ``reg_clk`` is stopped.
+The core's read data changes only at a read and no reset clears it, so a read that the core performed before a core reset is still acknowledged with its data.
+The ``reg_clk`` read-data register is cleared by ``reg_rst_n``, and loads 0 at a write's acknowledge, so every write returns 0 and never an unknown, whichever order the domains left reset in.
 
 Result chain
 ~~~~~~~~~~~~

@@ -84,7 +84,7 @@ reason = "The master holds them from request to acknowledge, and clk samples the
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_rdata*"]
-reason = "The core loads the read data only at a read, at the edge that raises its acknowledge, and takes no new request while the acknowledge is high. The acknowledge stays high, through a core reset too, until the request drops, the reset clears the data only while no acknowledge is high, and reg_clk samples the data behind the synchronized acknowledge."
+reason = "The core loads the read data only at a read, at the edge that raises its acknowledge, and takes no new request while the acknowledge is high. No reset clears the data, so it holds through a core reset too, and reg_clk samples it behind the synchronized acknowledge."
 
 [[crossing]]
 scheme = "qualified"

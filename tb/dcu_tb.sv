@@ -55,6 +55,7 @@ module dcu_tb;
   logic reg_clk = 0;
   logic tck = 0;
   bit   tck_run = 0;
+  bit   reg_clk_run = 1;                // reg_clk stops low while this is 0
 
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 0.7407;
@@ -67,7 +68,10 @@ module dcu_tb;
   // The offsets keep the three clocks from sharing edges at the start.
   initial begin
     #1.3;
-    forever #2.5 reg_clk = ~reg_clk;
+    forever begin
+      #2.5;
+      if (reg_clk_run || reg_clk) reg_clk = ~reg_clk;
+    end
   end
 
   initial begin
@@ -2219,6 +2223,61 @@ module dcu_tb;
 
   // BIST_START takes effect at the falling edge of tck in Update-IR, so a TAP reset that comes
   // before the next rising edge aborts the run that it started.
+  // Power-up in which the core leaves reset while reg_clk is stopped and the
+  // register port is held in reset. After reg_clk starts and reg_rst_n is
+  // released, the first access is a write, whose reg_rdata must be 0 and not
+  // unknown. As the first test of a run it starts from the power-up state.
+  task automatic test_reg_first_write();
+    bit        acked;
+    bit [31:0] data;
+
+    reg_clk_run = 0;
+    rst_n = 0;
+    reg_rst_n = 0;
+    #0.5;
+    trst_n = 0;
+    tck_run = 1;
+    wait (reg_clk == 0);
+    wait_clk(8);
+    #(clk_period_ns * 0.3);
+    rst_n = 1;
+    trst_n = 1;
+    wait (!core_window);
+    wait_clk(150);
+    reg_clk_run = 1;
+    repeat (4) @(posedge reg_clk);
+    #1.0;
+    reg_rst_n = 1;
+    checks_armed = 1;
+    wait (!reg_window);
+    wait_clk(4);
+
+    #0.2;
+    reg_req = 1;
+    reg_write = 1;
+    reg_addr = ADDR_CONTROL;
+    reg_wdata = 32'd0;
+    acked = 0;
+    for (int waited = 0; waited < REG_TIMEOUT && !acked; waited++) begin
+      @(posedge reg_clk);
+      acked = reg_ack === 1'b1;
+    end
+    if (!acked) begin
+      report_error("no reg_ack for the first write after a power-up with reg_clk stopped");
+    end else if (reg_rdata !== 32'd0) begin
+      report_error($sformatf("first write after a power-up with reg_clk stopped returned reg_rdata %h, expected 0", reg_rdata));
+    end
+    #0.2;
+    reg_req = 0;
+    for (int waited = 0; waited < REG_TIMEOUT && reg_ack !== 1'b0; waited++) @(posedge reg_clk);
+    if (reg_ack !== 1'b0) report_error("reg_ack stayed high after the first write's request fell");
+
+    reg_expect(ADDR_ID, ID_VALUE, "ID after the first write");
+    reg_expect(ADDR_CONTROL, 32'd0, "CONTROL after the first write");
+    tap_restart();
+    tap_expect_idcode();
+  endtask
+
   task automatic bist_start_cut(real fall_ns, real hold_ns);
     bit        ignored;
     bit [64:0] data;
@@ -2309,6 +2368,10 @@ module dcu_tb;
       test_name = tests[index];
       if (test_name == "reset_tap") begin
         test_reset_tap();
+        continue;
+      end
+      if (test_name == "reg_first_write") begin
+        test_reg_first_write();
         continue;
       end
       power_up();

@@ -18,8 +18,7 @@ module dcu_reg_bridge (
   output reg        access_write,
   output reg [9:0]  access_addr,
   output reg [31:0] access_wdata,
-  input      [31:0] access_rdata,
-  output            access_acked       // an access is acknowledged and its request still high
+  input      [31:0] access_rdata
 );
 
   reg        request_q;                // request forwarded to the core
@@ -56,12 +55,13 @@ module dcu_reg_bridge (
     end
   end
 
-  // The core holds its read data while its acknowledge is high.
+  // The core's read data changes only at a read, at the edge that raises its
+  // acknowledge. A write is acknowledged with 0.
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       rdata_q <= 32'd0;
     end else if (request_q & core_ack_sync) begin
-      rdata_q <= access_rdata;
+      rdata_q <= reg_write ? 32'd0 : access_rdata;
     end
   end
 
@@ -101,11 +101,14 @@ module dcu_reg_bridge (
   end
 
   // The acknowledge of a performed access stays high through a core reset
-  // until the request drops. Cleared by the reset, it could reach reg_clk as a
-  // pulse and be followed by a second access for the same request. It clears
-  // from X once the request flop's reset has reached clk.
+  // until the request drops. Cleared by the core reset, it could reach reg_clk
+  // as a pulse and be followed by a second access for the same request. It
+  // falls while the register port's reset pin, as brought into clk, is low,
+  // because at power-up the request flop keeps its arbitrary value until
+  // reg_clk runs, so that the acknowledge's own power-up value does not
+  // outlast the pin's reset.
   always @(posedge clk) begin
-    core_ack <= (access_q & rst_n) | (core_ack & request_sync);
+    core_ack <= (access_q & rst_n) | (core_ack & request_sync & port_pin_sync);
   end
 
   // The master holds address and data while the request is high.
@@ -118,6 +121,5 @@ module dcu_reg_bridge (
   end
 
   assign access_valid = access_q;
-  assign access_acked = core_ack;
 
 endmodule

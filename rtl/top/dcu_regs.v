@@ -9,7 +9,6 @@ module dcu_regs (
   input      [9:0]   access_addr,
   input      [31:0]  access_wdata,
   output reg [31:0]  access_rdata,
-  input              access_acked,
 
   // SLICE STATUS
   input      [3:0]   drained,
@@ -254,15 +253,11 @@ module dcu_regs (
     end
   end
 
-  // The reset clears the read data only while no acknowledge is high, so that
-  // a read acknowledged before a core reset keeps its data while the register
-  // port samples it.
+  // The read data changes only at a read, and no reset clears it, so a read
+  // acknowledged before a core reset keeps its data while the register port
+  // samples it. The register port acknowledges a write with 0 of its own.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      if (!access_acked) begin
-        access_rdata <= 32'd0;
-      end
-    end else if (do_read) begin
+    if (do_read) begin
       access_rdata <= read_value;
     end
   end

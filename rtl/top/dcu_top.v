@@ -464,7 +464,6 @@ module dcu_top (
   wire [9:0]  access_addr;
   wire [31:0] access_wdata;
   wire [31:0] access_rdata;
-  wire        access_acked;
 
   dcu_reg_bridge u_bridge (
     .reg_clk      (reg_clk),
@@ -482,8 +481,7 @@ module dcu_top (
     .access_write (access_write),
     .access_addr  (access_addr),
     .access_wdata (access_wdata),
-    .access_rdata (access_rdata),
-    .access_acked (access_acked)
+    .access_rdata (access_rdata)
   );
 
   dcu_regs u_regs (
@@ -494,7 +492,6 @@ module dcu_top (
     .access_addr    (access_addr),
     .access_wdata   (access_wdata),
     .access_rdata   (access_rdata),
-    .access_acked   (access_acked),
     .drained        (slice_drained),
     .order_error_a  (slice_order_error_a),
     .order_error_b  (slice_order_error_b),

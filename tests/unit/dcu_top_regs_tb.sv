@@ -47,7 +47,6 @@ module dcu_top_regs_tb;
   logic [9:0]  access_addr;
   logic [31:0] access_wdata;
   logic [31:0] access_rdata;
-  logic        access_acked;
 
   dcu_reg_bridge u_bridge (
     .reg_clk      (reg_clk),
@@ -65,8 +64,7 @@ module dcu_top_regs_tb;
     .access_write (access_write),
     .access_addr  (access_addr),
     .access_wdata (access_wdata),
-    .access_rdata (access_rdata),
-    .access_acked (access_acked)
+    .access_rdata (access_rdata)
   );
 
   // STAND-IN SLICE STATUS
@@ -91,7 +89,6 @@ module dcu_top_regs_tb;
     .access_addr    (access_addr),
     .access_wdata   (access_wdata),
     .access_rdata   (access_rdata),
-    .access_acked   (access_acked),
     .drained        (drained),
     .order_error_a  (order_error_a),
     .order_error_b  (order_error_b),
