@@ -51,7 +51,7 @@ Reset of one domain alone
      - While asserted
      - After release
    * - ``rst_n``
-     - Every slice, the result chain, the output buffer, the registers and counters are cleared. Stream ``ready`` and ``result_valid`` are low. Beats accepted before the logic entered reset are lost, and a run in progress is not completed. A read that the core performed before ``rst_n`` fell is acknowledged with its data, also while ``rst_n`` is low. A request that the core has not performed when ``rst_n`` falls waits without ``reg_ack``. A BIST run is stopped and its done flag cleared, and BIST_STATUS reads 0 from the second rising edge of ``tck`` after that. A capture before it can still read the status from before the reset, never a mixture of the two.
+     - Every slice, the result chain, the output buffer, the registers and counters are cleared. Stream ``ready`` and ``result_valid`` are low. Beats accepted before the logic entered reset are lost, and a run in progress is not completed. A read that the core performed before ``rst_n`` fell is acknowledged with its data, also while ``rst_n`` is low. A request that the core has not performed when ``rst_n`` falls waits without ``reg_ack``. A BIST run is stopped and its done flag cleared, and BIST_STATUS reads 0 from the third rising edge of ``tck`` after that. A capture before it can still read the status from before the reset, never a mixture of the two.
      - ``CONTROL`` is 0, so every slice is disabled and stream ``ready`` stays low until software enables it. A register request that waited over the release, or that arrives in the first cycle after it, is serviced normally. ``DRAINED[s]`` is 0 until the fifth ``clk`` edge after ``rst_n`` rises sets it, so a key-range write that the core performs up to that edge, one pending over the release included, is refused and sets ``REFUSED[s]``. ``result_valid`` stays low until a result exists.
    * - ``reg_rst_n``
      - ``reg_ack`` is low and ``reg_rdata`` is 0. A request in progress is dropped, and the core takes no request from two ``clk`` edges after the pin falls until the port's reset has been released. A write that the core had already performed stays performed, and one that it had not yet seen is not performed, so software must repeat a write that a register-port reset cut off.
