@@ -11,7 +11,7 @@ TOP_CHAINS ?= build/dcu_top/scan_chains.txt
 # Extra testbench arguments, such as +core_reset_cycles=24 for reset-top
 RESET_TOP_PLUSARGS ?=
 
-NETLIST_SIMS := shift-slice shift-top reset-slice reset-top bist-top tap-top \
+NETLIST_SIMS := shift-slice shift-top reset-slice reset-top power-order-top bist-top tap-top \
   bist-fail-staging bist-fail-fifo bist-fail-buffer
 
 .PHONY: netlist-sims $(NETLIST_SIMS)
@@ -51,6 +51,15 @@ reset-top:
 	set -o pipefail; python3 tests/netlist/netlist_sim.py --name $@ \
 	  --bench tests/netlist/top_reset_tb.sv --top top_reset_tb \
 	  --netlist $(TOP_FINAL_NETLIST) --netlist $(SLICE_FINAL_NETLIST) $(addprefix --plusarg ,$(RESET_TOP_PLUSARGS)) \
+	  --work $(NETLIST_DIR)/$@ --simulator '$(SIM_NETLIST)' 2>&1 | tee $(NETLIST_DIR)/$@.log
+
+# The core leaves reset while reg_clk is stopped, and the first access after
+# the register port's reset is a write, which must return 0
+power-order-top:
+	@mkdir -p $(NETLIST_DIR)
+	set -o pipefail; python3 tests/netlist/netlist_sim.py --name $@ \
+	  --bench tests/netlist/top_power_order_tb.sv --top top_power_order_tb \
+	  --netlist $(TOP_FINAL_NETLIST) --netlist $(SLICE_FINAL_NETLIST) \
 	  --work $(NETLIST_DIR)/$@ --simulator '$(SIM_NETLIST)' 2>&1 | tee $(NETLIST_DIR)/$@.log
 
 bist-top:

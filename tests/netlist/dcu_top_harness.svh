@@ -6,9 +6,15 @@
 
   always #370 clk = ~clk;
 
+  // A bench may hold reg_clk low from power-up with reg_clk_stopped
+  bit reg_clk_stopped = 1'b0;
+
   initial begin
     #1130;
-    forever #2500 reg_clk = ~reg_clk;
+    forever begin
+      #2500;
+      if (!reg_clk_stopped || reg_clk) reg_clk = ~reg_clk;
+    end
   end
 
   initial begin
