@@ -363,6 +363,129 @@ proc mend_stream_setup {pins setup_target hold_floor} {
 
 mend_stream_setup [get_pins -quiet u_slice*/*_data*] $setup_margin 15.0
 
+# OUTPUT LINK IN FLAT TIMING
+# Flat timing takes as the port budgets' reference the register nearest the
+# mean clock arrival over every register of clk, the slices' too, which sit
+# ahead of the top's own: at SS that mean was 51.6 ps before the one that this
+# stage and sign-off use (run 29), where result_data[4] kept 94 ps of setup at
+# sign-off but missed by 6.3 ps in flat timing, behind an INVx1 with 124 ps of
+# slew. So each output of the link needs that much more setup here than the
+# margin. On the worst path to each one short of it, every cell takes the
+# size or flavour of its own family that gives the port most setup, while
+# hold at the port keeps its floor, and setup through the cell's driver and
+# through the cell itself, which other paths share, stays over the margin or
+# no worse than before.
+proc setup_through {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isOutputSignal]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+      }
+    }
+  }
+  set slacks {}
+  foreach pin $pins {
+    lappend slacks [get_property [get_pins $pin] slack_max]
+  }
+  return $slacks
+}
+
+proc mend_output_setup {ports setup_target hold_floor shared_floor} {
+  set db [ord::get_db]
+  set mended 0
+  set left 0
+  set swapped 0
+  set ends [sta::find_timing_paths -path_delay max -corner ss -to $ports -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max $setup_target]
+  foreach port [lsort -unique [lmap end $ends { get_full_name [$end pin] }]] {
+    set end [lindex [sta::find_timing_paths -path_delay max -corner ss -to [get_ports $port]] 0]
+    set cells {}
+    foreach point [[$end path] pins] {
+      if {[sta::pin_direction $point] eq "output"} {
+        set db_pin [sta::sta_to_db_pin $point]
+        if {$db_pin ne "NULL"} {
+          lappend cells [$db_pin getInst]
+        }
+      }
+    }
+    set setup [get_property [get_ports $port] slack_max]
+    foreach inst $cells {
+      if {$setup >= $setup_target} {
+        break
+      }
+      set original [$inst getMaster]
+      if {![regexp {^(INV|BUF)x[0-9]+f?_ASAP7_75t_[A-Z]+$} [$original getName] -> family]} {
+        continue
+      }
+      set best $original
+      set best_setup $setup
+      set floors [lmap slack [setup_through $inst] { expr {min($slack, $shared_floor)} }]
+      foreach library [$db getLibs] {
+        foreach master [$library getMasters] {
+          set name [$master getName]
+          if {$master eq $original || ![regexp "^${family}x\[0-9\]+f?_ASAP7_75t_\[A-Z\]+\$" $name]} {
+            continue
+          }
+          set banned 0
+          foreach pattern $::env(FLOW_DONT_USE) {
+            if {[string match $pattern $name]} {
+              set banned 1
+            }
+          }
+          if {$banned} {
+            continue
+          }
+          $inst swapMaster $master
+          set new_setup [get_property [get_ports $port] slack_max]
+          set new_hold [get_property [get_ports $port] slack_min]
+          set shared_ok 1
+          foreach slack [setup_through $inst] floor $floors {
+            if {$slack < $floor} {
+              set shared_ok 0
+            }
+          }
+          if {$new_setup > $best_setup && $new_hold >= $hold_floor && $shared_ok} {
+            set best $master
+            set best_setup $new_setup
+          }
+        }
+      }
+      $inst swapMaster $best
+      set setup [get_property [get_ports $port] slack_max]
+      if {$best eq $original} {
+        continue
+      }
+      incr swapped
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    if {$setup >= $setup_target} {
+      incr mended
+    } else {
+      incr left
+      puts [format "flow: eco output %s left at setup %.1f ps" $port $setup]
+    }
+  }
+  puts "flow: eco output_mended $mended output_left $left cells_swapped $swapped"
+}
+
+set flat_offset 51.6
+mend_output_setup [get_ports {result_data* result_keep* result_slice* result_last result_valid}] \
+  [expr {$flat_offset + 10.0}] 10.0 $setup_margin
+
 # LAST HOLD MISSES
 # Some registers behind a late clock gate take result_ready through a deep
 # cone that setup-critical paths share, and hold repair stops there at the
