@@ -55,13 +55,13 @@ module dcu_reg_bridge (
     end
   end
 
-  // The core's read data changes only at a read, at the edge that raises its
-  // acknowledge. A write is acknowledged with 0.
+  // The core's read data changes only at an access, at the edge that raises
+  // its acknowledge.
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       rdata_q <= 32'd0;
     end else if (request_q & core_ack_sync) begin
-      rdata_q <= reg_write ? 32'd0 : access_rdata;
+      rdata_q <= access_rdata;
     end
   end
 

@@ -253,12 +253,14 @@ module dcu_regs (
     end
   end
 
-  // The read data changes only at a read, and no reset clears it, so a read
-  // acknowledged before a core reset keeps its data while the register port
-  // samples it. The register port acknowledges a write with 0 of its own.
+  // The read data changes only at an access, at the edge that raises its
+  // acknowledge: a read loads the register's value and a write 0, so that a
+  // write returns 0 whichever order the domains left reset in. No reset
+  // clears it, so a read acknowledged before a core reset keeps its data
+  // while the register port samples it.
   always @(posedge clk) begin
-    if (do_read) begin
-      access_rdata <= read_value;
+    if (access_valid) begin
+      access_rdata <= access_write ? 32'd0 : read_value;
     end
   end
 
