@@ -233,7 +233,7 @@ Slice ``s`` takes bits ``24s`` to ``24s+23`` and the top's own chains bits 96 to
 Each chain ends in a lockup latch, and a latch also sits where a top chain changes clock.
 The TAP's flops are not in any chain.
 
-The figures below come from the chain lists traced from the routed layout of commit 92525ce (run 27).
+The figures below come from the chain lists traced from the routed layouts of run 29 (the top of commit 044a6b3); run 27 gave the same.
 
 .. list-table::
    :header-rows: 1

@@ -241,8 +241,9 @@ The core's acknowledge crosses back through a two-flop synchronizer, and the rea
 A new request waits until the core has dropped the acknowledge of the previous one, which covers a request cut off by a register-port reset.
 
 The core's acknowledge stays high through a core reset until the request drops, and falls while the ``reg_rst_n`` pin, brought into ``clk`` through two flops, is low, so that its power-up value does not outlast a core reset that runs while ``reg_clk`` is stopped.
-The core's read data changes only at a read and no reset clears it, so a read that the core performed before a core reset is still acknowledged with its data.
-The ``reg_clk`` read-data register is cleared by ``reg_rst_n``, and loads 0 at a write's acknowledge, so every write returns 0 and never an unknown, whichever order the domains left reset in.
+The core loads its read data at every access, at the edge that raises its acknowledge: the register's value at a read and 0 at a write, so every write returns 0 and never an unknown, whichever order the domains left reset in.
+No reset clears the core's read data, so a read that the core performed before a core reset is still acknowledged with its data.
+The ``reg_clk`` read-data register is cleared by ``reg_rst_n``.
 
 Result chain
 ~~~~~~~~~~~~

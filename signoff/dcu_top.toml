@@ -84,7 +84,7 @@ reason = "The master holds them from request to acknowledge, and clk samples the
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.access_rdata*"]
-reason = "The core loads the read data only at a read, at the edge that raises its acknowledge, and takes no new request while the acknowledge is high. No reset clears the data, so it holds through a core reset too, and reg_clk samples it behind the synchronized acknowledge."
+reason = "The core loads the read data only at an access, at the edge that raises its acknowledge, and takes no new request while the acknowledge is high. No reset clears the data, so it holds through a core reset too, and reg_clk samples it behind the synchronized acknowledge."
 
 [[crossing]]
 scheme = "qualified"
