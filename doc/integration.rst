@@ -174,7 +174,7 @@ The specification allows 3% static drop per rail at 1.25 times the workload's po
 Static drop scales with current, so that is 2.4% at the workload's power, and since the drops of the two levels add, it is shared as 0.6% for the slices and 1.8% for the top.
 The analysis takes the SRAMs at 3 mW per 64x256 and 5 mW per 256x128, which is 216 mW for the block's 32 and 24 macros.
 The cell power comes from the workload run's activity.
-The slice's drop was 0.51% on VDD and 0.48% on VSS in its whole sign-off run, and the top's 1.37% on VDD and 1.47% on VSS in its IR check with the slices' power drawn through it (run 27), within its 1.8% share. The README's Status section names the runs.
+The slice's drop was 0.51% on VDD and 0.48% on VSS in its whole sign-off run (run 29), and the top's 1.37% on VDD and 1.47% on VSS in its IR check with the slices' power drawn through it (runs 27 and 28, on an earlier layout; not run on the current one), within its 1.8% share. The README's Status section names the runs.
 
 Programming
 -----------
@@ -335,7 +335,7 @@ To time the slices flat instead, the slice's netlist takes the place of its LEF 
 
 The following are estimates or are not signed off:
 
-- The block is not signed off: the slice's whole run passed on its current layout, and the top's whole run on the layout before the current one failed ``clocks``, whose port-register skew on ``clk`` was 51.9 ps at SS against 37.0 ps at the latches that end the scan chains; ``mutants`` and ``levels`` met their bars there and failed only on two open-item rows left from before, now removed. The current top layout moves those latches up the clock tree; sign-off's slack and layout checks pass on it, and its whole run is still to be made (run 28). The stream inputs into the slices keep +13.6 ps of hold at sign-off's FF corner, and +16.0 and +18.1 ps of setup and hold in flat timing. The views come from the current layout, and the README states the sign-off status.
+- The block is not signed off: the slice's whole run passes on its current layout and the current files, but the top's layout of the current RTL fails sign-off's setup at SS by 9.3 ps on the paths from ``result_ready`` into the output queue, and its stream inputs into the slices keep only +4.1 ps of hold and +8.7 ps of setup at sign-off, against 10 ps (run 29). The top's whole run has not been made on it. The views come from the current layout, and the README states the sign-off status.
 - The SRAMs' timing views exist for the typical corner only and serve all three corners with a 10% derate either way, so every timing figure on an SRAM path, in the Liberty views too, is an estimate.
 - The kit's extraction rules hold a single model, so the one SPEF per level serves SS, TT and FF alike.
 - The written constraints name the SS library's ``BUFx2_ASAP7_75t_R`` as the driver of every input at every corner.

@@ -30,9 +30,9 @@ The trial synthesis of the slice at 8 lanes gave 60,937 cells (18,161 flops), ag
 The cell count at 4 lanes was not recorded.
 The current RTL synthesizes to 65,403 cells (21,098 flops) at 8 lanes.
 
-The plan put the top at 28,000 cells, and it synthesized to 41,501 before run 25, to 41,294 in runs 25 and 26, to 41,189 in runs 27 and 28, and to 41,821 since run 29 (41,809 standard cells, 8 SRAMs and the 4 slices; 15,063 flops).
+The plan put the top at 28,000 cells, and it synthesized to 41,501 before run 25, to 41,294 in runs 25 and 26, to 41,189 in runs 27 and 28, and to 41,355 since run 29 (41,343 standard cells, 8 SRAMs and the 4 slices; 15,063 flops).
 The plan counted the output buffer's storage as SRAM and the result chain as two-entry skid buffers, but each output-buffer entry also keeps its beat in flops on the way in and out of the SRAMs, and each stop holds its own 512-bit data path.
-We keep the design as it is and correct the plan to about 42,000 cells, under the locked ceiling of 56,000.
+We keep the design as it is and correct the plan to about 41,400 cells, under the locked ceiling of 56,000.
 The table gives each unit's share of the current build.
 A cell that synthesis named after a unit belongs to it; any other combinational cell counts with the unit whose registers, latches, clock gates or SRAMs it feeds, as port logic if it feeds only output ports or slice pins, and as shared if it feeds more than one unit.
 The shares given before run 25 were of the 41,501-cell build, from a count whose script was not kept and whose rule for port logic differed (1,442 cells there against 328 here).

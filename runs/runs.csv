@@ -57,3 +57,8 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 28_slice_signoff,2026-12-25,dcu_slice,whole sign-off,13.9,,12.7,,0,48205.0,81913,"Layout of 92525ce with the bench of 95e3404 (scan-mode result_valid check): SIGNOFF PASS dcu_slice, 28 passed, 1 h 17 min; figures as run 27."
 28_top_signoff,2026-12-25,dcu_top,whole sign-off,15.6,,8.6,,0,275603.0,65631,"Layout of 079af05, bench of 95e3404: SIGNOFF FAIL, 26 passed; mutants 26/30 and levels passed but failed on stale pending rows; clocks failed on port skew (scan_lockup_7_2 51.9 ps at SS, 37.0 allowed); audits pass otherwise; 2 h 25 min; stream hold at FF +13.7 ps read on sign-off's parasitics."
 28_top_latch_eco,2026-12-25,dcu_top,sign-off slack and layout checks,18.0,,8.4,,0,275603.0,65686,"Layout of 8352fa4, chain-end latches moved up the tree in the ECO stage: parasitics, slack, electrical, corners, lvs, routing, placement, structure, equiv pass; port registers -19.2 to +26.9 ps of the mean at SS from the slack sessions (not the clocks check); clock-pin slew 27.5 ps at TT; a first version (89b269c) left 56 ps of slew at TT; flat +9.3/+12.8."
+29_slice_signoff,2026-12-25,dcu_slice,whole sign-off,13.9,,12.7,,0,48205.0,81913,"Slice rebuilt from an empty build folder, bench and top RTL of d4b5c74 (register port power-up order): SIGNOFF PASS dcu_slice, 28 passed, 1 h 16 min at -j 10; figures as run 28."
+29_top_L1,2026-12-25,dcu_top,sign-off slack,4.8,,1.9,,0,275602.0,69548,"RTL 58d8683, flow 53141da: slack 84/84; flat setup -6.3 ps at result_data[4] (reference 51.6 ps earlier than the top's mean); place +40.2 ps."
+29_top_L2,2026-12-25,dcu_top,sign-off slack,10.5,,1.9,,0,275602.0,69548,"RTL 58d8683, ECO output-link mend 044a6b3: slack 84/84, flat passes (+9.3/+2.6, stream +23.3/+16.3); crossings 16/17 (reg_write into rdata_q select), so the RTL changed again."
+29_top_L3,2026-12-25,dcu_top,sign-off slack,-9.3,,4.1,,0,275602.0,66710,"RTL d4b5c74 (current): slack 81/84, setup -9.3 ps on 77 result_ready to head_beat paths, stream hold +4.1/setup +8.7 ps; deeper clock tree (mean 736 vs 652 ps at SS); crossings 17/17, equiv 6/6; flat -12.9/+5.9; place -64.3, ECO -15.5/+3.7; 15,138 delay cells."
+29_top_L3_trials,2026-12-25,dcu_top,ECO stage,-6.7,,1.7,,0,,,"Trials on L3, none kept: cell swaps on result_ready paths (ECO -15.5 to -13.8 ps); repair priced for speed (no change, -6.0 ps at repair); tree skew limit 87 ps (mean 659 ps, ECO -6.7/+1.7, scan_lockup_7_2 +40.9 ps from the mean, over 37.0)."
