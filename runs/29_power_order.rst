@@ -96,6 +96,8 @@ The tree builder reports latencies of 485.0 to 836.5 ps on ``clk`` (path depth 1
 The ``result_ready`` paths start at the register nearest the mean and end at registers behind the output queue's clock gate, with three hold buffers at the port (about 51 ps at SS) that FF hold needs (+11 ps there, in sign-off's sessions).
 Over a longer tree the 5% derates take more of both edges of that window.
 The ECO stage's repair stops at -6.0 ps on these paths, reporting that further steps gained less than they cost in area.
+The slices' own registers are the latest sinks of ``clk`` (their clock pins plus some 360 to 380 ps inside), and the tree balances the top's registers to them; on L3 the slices' clock pins arrive at 391 to 457 ps at SS on the ECO stage's reading (the tree's shallowest paths, 14 levels), against 288 to 352 ps (10 levels) on L1 and L2, so the whole tree followed them about 100 ps later.
+Why the pins came out deeper was not traced; the placement of L3 differs from L1's only through synthesis of the changed RTL.
 
 Three trials on L3, none kept:
 
