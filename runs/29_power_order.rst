@@ -21,7 +21,7 @@ The mend, in its final form (commits 58d8683 and d4b5c74):
 The first form (commit 58d8683) had the ``reg_clk`` read-data register load 0 at a write's acknowledge, selected by ``reg_write``.
 Sign-off's ``crossings`` on the top failed it (16 of 17, ``qualified/reg_write``: ``u_bridge.rdata_q`` takes ``reg_write``, which the crossing list names as data held for ``clk``), as run 27 had failed a ``reg_write`` term in a ``reg_clk`` enable; commit d4b5c74 moved the choice into the core, where the captured ``access_write`` makes it, and ``crossings`` passes 17 of 17 on it.
 
-The issue's own proposal, the last point alone with the core reset still clearing the read data, was not taken: when both resets fall together while a read's acknowledge is on its way to ``reg_clk``, the acknowledge would fall two ``clk`` edges after the pins, the clear would follow one edge later, and the register port, which enters reset only at its second ``reg_clk`` edge, could still load the word while it changes at its first.
+The last point alone, with the core reset still clearing the read data as before, was considered and not taken: when both resets fall together while a read's acknowledge is on its way to ``reg_clk``, the acknowledge would fall two ``clk`` edges after the pins, the clear would follow one edge later, and the register port, which enters reset only at its second ``reg_clk`` edge, could still load the word while it changes at its first.
 That case was reasoned out, not simulated.
 
 The qualified crossing's reason for ``u_regs.access_rdata*`` in the top's sign-off configuration is rewritten: the core loads the data only at an access, and no reset clears it.
