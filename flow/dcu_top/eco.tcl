@@ -276,6 +276,33 @@ foreach latch_pin [chain_end_latches] {
 extract_parasitics -ext_model_file $rules -for_timing
 read_sdc $::env(FLOW_SDC)
 
+# LATE GATED BRANCHES
+# The output queue's head registers take result_ready through a fanout of
+# some 520 and drive the output link. Their inputs are short of setup at SS
+# and their outputs have room, so the buffers below their gate go to RVT,
+# which clocks them about 20 ps later at SS for under half of that at FF
+# (run 30). The cells keep their footprint and pins, so no wire changes.
+set late_gates {u_buffer.u_queue.u_head_gate.u_icg}
+set late_flavour R
+set db [ord::get_db]
+foreach gate_name $late_gates {
+  set waiting [list [[[$block findInst $gate_name] findITerm GCLK] getNet]]
+  set swapped 0
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[$load getIoType] ne "INPUT" || ![regexp {^(BUFx[0-9]+f?_ASAP7_75t)_[A-Z]+$} [[$inst getMaster] getName] -> base]} {
+        continue
+      }
+      $inst swapMaster [$db findMaster ${base}_$late_flavour]
+      incr swapped
+      lappend waiting [[$inst findITerm Y] getNet]
+    }
+  }
+  puts "flow: eco late branch $gate_name $swapped buffers in $late_flavour"
+}
+
 unset_dont_use $delay_cells
 # Setup and hold are repaired together on the routed wires. The stream inputs
 # into the slices have a narrow window between setup at SS and hold at FF,
@@ -374,7 +401,9 @@ mend_stream_setup [get_pins -quiet u_slice*/*_data*] $setup_margin 15.0
 # size or flavour of its own family that gives the port most setup, while
 # hold at the port keeps its floor, and setup through the cell's driver and
 # through the cell itself, which other paths share, stays over the margin or
-# no worse than before.
+# no worse than before. Cells of the clock tree are left alone: a faster leg
+# to a register of the link is a later capture for its inputs, whose setup
+# the guard does not see (run 30).
 proc setup_through {inst} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -410,7 +439,7 @@ proc mend_output_setup {ports setup_target hold_floor shared_floor} {
     set end [lindex [sta::find_timing_paths -path_delay max -corner ss -to [get_ports $port]] 0]
     set cells {}
     foreach point [[$end path] pins] {
-      if {[sta::pin_direction $point] eq "output"} {
+      if {[sta::pin_direction $point] eq "output" && ![sta::is_clock $point]} {
         set db_pin [sta::sta_to_db_pin $point]
         if {$db_pin ne "NULL"} {
           lappend cells [$db_pin getInst]
