@@ -523,6 +523,59 @@ mend_output_setup [get_ports {result_data* result_keep* result_slice* result_las
 # the budgets from the mean of every register, slices' too, which the early
 # slices pull some 9 ps ahead at FF.
 mend_hold 10.0 10.0 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
+
+# STREAM HOLD
+# The last and valid pins into the slices have the narrowest windows of the
+# stream links, and repair stops on them at the setup margin. Each such pin
+# that still lacks hold takes cells of its own in front of it, one at a time,
+# while that raises the smaller of its hold and of its setup less 5 ps, since
+# sign-off reads setup on these pins about 4 ps worse than this stage and
+# hold about 2 ps better (run 30). Where the window is narrower than 20 ps
+# this splits it between the two.
+proc mend_stream_hold {pins hold_target setup_offset cells} {
+  set mended 0
+  set left 0
+  foreach pin $pins {
+    lassign [slack_at $pin] hold setup
+    if {$hold >= $hold_target} {
+      continue
+    }
+    set start [list $hold $setup]
+    set added 0
+    while {$hold < $hold_target && $added < 4} {
+      set score [expr {min($hold, $setup - $setup_offset)}]
+      set best ""
+      foreach cell $cells {
+        set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name eco_stream_hold \
+          -net_name eco_stream_hold]
+        lassign [slack_at $pin] new_hold new_setup
+        set new_score [expr {min(min($new_hold, $hold_target), $new_setup - $setup_offset)}]
+        remove_buffers [get_full_name $buffer]
+        if {$new_score > $score} {
+          lassign [list $new_score $cell] score best
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell $best -buffer_name eco_stream_hold \
+        -net_name eco_stream_hold
+      lassign [slack_at $pin] hold setup
+      incr added
+    }
+    puts [format "flow: eco stream hold %s: %d cells, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+      [get_full_name $pin] $added [lindex $start 0] $hold [lindex $start 1] $setup]
+    if {$hold >= $hold_target} {
+      incr mended
+    } else {
+      incr left
+    }
+  }
+  puts "flow: eco stream_hold_mended $mended stream_hold_left $left"
+}
+
+mend_stream_hold [get_pins -quiet {u_slice*/*_last u_slice*/*_valid}] 10.0 5.0 \
+  {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_R}
 set_dont_use $delay_cells
 detailed_placement
 check_placement
