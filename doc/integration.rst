@@ -233,7 +233,7 @@ Slice ``s`` takes bits ``24s`` to ``24s+23`` and the top's own chains bits 96 to
 Each chain ends in a lockup latch, and a latch also sits where a top chain changes clock.
 The TAP's flops are not in any chain.
 
-The figures below come from the chain lists traced from the routed layouts of run 29 (the top of commit 044a6b3); run 27 gave the same.
+The figures below come from the chain lists traced from the routed layouts of run 30 (the top of commit 46bd9f5); runs 27 and 29 gave the same.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +335,7 @@ To time the slices flat instead, the slice's netlist takes the place of its LEF 
 
 The following are estimates or are not signed off:
 
-- The block is not signed off: the slice's whole run passes on its current layout and the current files, but the top's layout of the current RTL fails sign-off's setup at SS by 9.3 ps on the paths from ``result_ready`` into the output queue, and its stream inputs into the slices keep only +4.1 ps of hold and +8.7 ps of setup at sign-off, against 10 ps (run 29). The top's whole run has not been made on it. The views come from the current layout, and the README states the sign-off status.
+- Both levels pass their whole sign-off runs on the current files (the slice in run 29, the top in run 30), but six stream ``last`` pins into the slices keep less than 10 ps of setup or hold at sign-off (down to +7.0 ps), against the 10 ps that the README asks. The views come from the current layout, and the README states the sign-off status.
 - The SRAMs' timing views exist for the typical corner only and serve all three corners with a 10% derate either way, so every timing figure on an SRAM path, in the Liberty views too, is an estimate.
 - The kit's extraction rules hold a single model, so the one SPEF per level serves SS, TT and FF alike.
 - The written constraints name the SS library's ``BUFx2_ASAP7_75t_R`` as the driver of every input at every corner.

@@ -62,3 +62,7 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 29_top_L2,2026-12-25,dcu_top,sign-off slack,10.5,,1.9,,0,275602.0,69548,"RTL 58d8683, ECO output-link mend 044a6b3: slack 84/84, flat passes (+9.3/+2.6, stream +23.3/+16.3); crossings 16/17 (reg_write into rdata_q select), so the RTL changed again."
 29_top_L3,2026-12-25,dcu_top,sign-off slack,-9.3,,4.1,,0,275602.0,66710,"RTL d4b5c74 (current): slack 81/84, setup -9.3 ps on 77 result_ready to head_beat paths, stream hold +4.1/setup +8.7 ps; deeper clock tree (mean 736 vs 652 ps at SS); crossings 17/17, equiv 6/6; flat -12.9/+5.9; place -64.3, ECO -15.5/+3.7; 15,138 delay cells."
 29_top_L3_trials,2026-12-25,dcu_top,ECO stage,-6.7,,1.7,,0,,,"Trials on L3, none kept: cell swaps on result_ready paths (ECO -15.5 to -13.8 ps); repair priced for speed (no change, -6.0 ps at repair); tree skew limit 87 ps (mean 659 ps, ECO -6.7/+1.7, scan_lockup_7_2 +40.9 ps from the mean, over 37.0)."
+30_top_output_mend_data_only,2026-12-25,dcu_top,ECO stage,-5.9,,,,0,275602.0,,"L3's placement and tree; the output-link mend sizes data cells only (it had taken four clock buffers above head_beat to SLVT, 13 ps earlier at SS): ECO setup -5.9 ps on head_beat; sign-off not run."
+30_top_head_branch_rvt,2026-12-25,dcu_top,sign-off slack,7.3,,5.3,,0,275602.0,,"And the 21 buffers below the output queue's head gate in RVT (some 20 ps later at SS, 9 ps at FF): slack 84/84, ECO +10.8/+3.9, flat +6.2/+5.3; eight stream last pins under 10 ps."
+30_top_stream_hold,2026-12-25,dcu_top,sign-off slack,7.3,,6.8,,0,275602.0,69334,"And hold cells of their own on stream last pins (commit 46bd9f5, current): slack 84/84, ECO +10.8/+5.2, flat +6.2/+6.6 (stream hold 6.7); six stream last pins under 10 ps, worst u_slice0/b_last +7.3/+7.0 with a 14.2 ps window; 17,684 delay cells."
+30_top_signoff,2026-12-25,dcu_top,whole sign-off,7.3,,6.8,,0,275603.0,69334,"Layout of 46bd9f5, slice report of run 29: SIGNOFF PASS dcu_top, 29 passed, 2 h 41 min at -j 12; ir 1.37/1.47%, port skew 36.95 ps (limit 37.0), clock slew 27.7 ps at TT; mutants 26/30 and 17/20; coverage 99.6% lines, 99.0% branches."

@@ -23,16 +23,16 @@ dcu_top,bench_records_per_kcycle,15872
 dcu_top,bench_results_per_kcycle,3968
 dcu_top,bench_steady_from_ns,2929
 dcu_top,bench_steady_to_ns,5149
-dcu_top,cell_area_um2,9806.07
+dcu_top,cell_area_um2,10043.6
 dcu_top,core_area_um2,275603
 dcu_top,die_area_um2,275603
-dcu_top,excepted_endpoints,20426
+dcu_top,excepted_endpoints,20170
 dcu_top,exceptions,26
-dcu_top,hold_slack_ns,0.008555
+dcu_top,hold_slack_ns,0.006768
 dcu_top,max_delays_ns,13.9814
 dcu_top,period_ns,0.7407
-dcu_top,power_mw,601.311
-dcu_top,setup_slack_ns,0.015636
-dcu_top,synth_cells,41177
+dcu_top,power_mw,601.454
+dcu_top,setup_slack_ns,0.007267
+dcu_top,synth_cells,41343
 dcu_top,timed_endpoints,145800
-dcu_top,wire_length_um,896874
+dcu_top,wire_length_um,904532
