@@ -174,7 +174,7 @@ The specification allows 3% static drop per rail at 1.25 times the workload's po
 Static drop scales with current, so that is 2.4% at the workload's power, and since the drops of the two levels add, it is shared as 0.6% for the slices and 1.8% for the top.
 The analysis takes the SRAMs at 3 mW per 64x256 and 5 mW per 256x128, which is 216 mW for the block's 32 and 24 macros.
 The cell power comes from the workload run's activity.
-The slice's drop was 0.51% on VDD and 0.48% on VSS in its whole sign-off run (run 29), and the top's 1.37% on VDD and 1.47% on VSS in its IR check with the slices' power drawn through it (runs 27 and 28, on an earlier layout; not run on the current one), within its 1.8% share. The README's Status section names the runs.
+The slice's drop was 0.51% on VDD and 0.48% on VSS in its whole sign-off run (run 29), and the top's 1.37% on VDD and 1.47% on VSS in its IR check with the slices' power drawn through it (run 30), within its 1.8% share. The README's Status section names the runs.
 
 Programming
 -----------
