@@ -11,7 +11,7 @@ Line and branch coverage pass at both levels.
 Mutant testing passes at both levels, with 27 of 30 drawn mutants caught and 17 of 20 in control logic, as run 10 records. The survivors that remain, and why no test reaches them, are listed there.
 
 Flow runs are named by their stage: the trial synthesis, the slice placement, the top placement with its trial global route, and the floorplan check.
-Both levels have since been routed (the slice and top layout records), and in one ``make signoff`` (run 24) the slice's whole run passed and the top's passed every check but ``levels``, which read the slice's report before the slice's run had ended; run 11 had failed three checks that runs 13, 14 and 22 address. The netlist simulations of run 19 add every TAP instruction and BIST failure runs with a stuck SRAM bit. Run 25 gives the top a new layout, with the crossing exceptions started at their launching cells, on which sign-off's slack and the layout checks pass and the stream inputs keep their 10 ps at sign-off and flat; the slice's whole run passes again, and the top's whole run has not judged the new layout to its end: run 26, with decap fill, passed 23 checks and was stopped with one mode audit left. Run 27 mends four faults found after layout, each covered by a test named above (``rate``, ``reset_read``, ``reset_status``, ``tap_update``), and lays out both levels again; the slice's whole run passes on the new layout. Run 29 mends the register port's power-up order, covered by ``reg_first_write`` and the netlist simulation ``power-order-top``; the slice's whole run passes on the current files. Run 30 mends the top's ``result_ready`` paths in its ECO stage, and the top's whole run passes on that layout.
+Both levels have since been routed (the slice and top layout records), and in one ``make signoff`` (run 24) the slice's whole run passed and the top's passed every check but ``levels``, which read the slice's report before the slice's run had ended; run 11 had failed three checks that runs 13, 14 and 22 address. The netlist simulations of run 19 add every TAP instruction and BIST failure runs with a stuck SRAM bit. Run 25 gives the top a new layout, with the crossing exceptions started at their launching cells, on which sign-off's slack and the layout checks pass and the stream inputs keep their 10 ps at sign-off and flat; the slice's whole run passes again, and the top's whole run has not judged the new layout to its end: run 26, with decap fill, passed 23 checks and was stopped with one mode audit left. Run 27 mends four faults found after layout, each covered by a test named above (``rate``, ``reset_read``, ``reset_status``, ``tap_update``), and lays out both levels again; the slice's whole run passes on the new layout. Run 29 mends the register port's power-up order, covered by ``reg_first_write`` and the netlist simulation ``power-order-top``; the slice's whole run passes on the current files. Run 30 mends the top's ``result_ready`` paths in its ECO stage, and the top's whole run passes on that layout. Run 31 tried clocking each slice where its stream ``last`` pins are centred; no trial was adopted.
 
 First review
 ------------

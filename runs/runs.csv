@@ -66,3 +66,10 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 30_top_head_branch_rvt,2026-12-25,dcu_top,sign-off slack,7.3,,5.3,,0,275602.0,,"And the 21 buffers below the output queue's head gate in RVT (some 20 ps later at SS, 9 ps at FF): slack 84/84, ECO +10.8/+3.9, flat +6.2/+5.3; eight stream last pins under 10 ps."
 30_top_stream_hold,2026-12-25,dcu_top,sign-off slack,7.3,,6.8,,0,275602.0,69334,"And hold cells of their own on stream last pins (commit 46bd9f5, current): slack 84/84, ECO +10.8/+5.2, flat +6.2/+6.6 (stream hold 6.7); six stream last pins under 10 ps, worst u_slice0/b_last +7.3/+7.0 with a 14.2 ps window; 17,684 delay cells."
 30_top_signoff,2026-12-25,dcu_top,whole sign-off,7.3,,6.8,,0,275603.0,69334,"Layout of 46bd9f5, slice report of run 29: SIGNOFF PASS dcu_top, 29 passed, 2 h 41 min at -j 12; ir 1.37/1.47%, port skew 36.95 ps (limit 37.0), clock slew 27.7 ps at TT; mutants 26/30 and 17/20; coverage 99.6% lines, 99.0% branches."
+31_top_clock_driver_size,2026-12-25,dcu_top,clock,,,,,,,,"Trial a, not adopted: the clock stage sizes the buffer that drives a slice pin alone toward 33 ps earlier at SS; only u_slice0 has one, and BUFx12f in SLVT gained 4.9 of the 17 ps asked."
+31_top_clock_reparent,2026-12-25,dcu_top,ECO stage,-13.0,,,,,,,"Trial b, not adopted: in the clock stage each slice pin takes its clock from a net up to three levels higher through a buffer of its own, 34 ps earlier at SS by estimate; the repair after it changed and head_beat[72] lost 24 ps of setup."
+31_top_eco_slice_clock,2026-12-25,dcu_top,sign-off slack,-6.4,,1.9,,,,,"Trial c, not adopted: the same move in the ECO stage, judged before the moved clock nets were routed; sign-off setup -6.4 ps on u_slice3 data pins, hold +1.9 ps on u_slice0/b_last."
+31_top_groute_slice_clock,2026-12-25,dcu_top,ECO stage,12.1,,6.7,,,,,"Trial e, not adopted: the move before global routing aims at a shift at FF, the ECO stage sizes each slice's own clock buffer on the routed wires and its stream mend may swap or take out the pin's own cells; slice margins 5.1, 4.6, 12.7 and 9.2 ps."
+31_top_groute_slice_clock_earlier,2026-12-25,dcu_top,ECO stage,9.5,,5.2,,,,,"Trial f, not adopted: shifts at FF 5 ps larger; slice margins 8.0, 12.8, 11.8 and 8.3 ps."
+31_top_groute_slice_clock_slew55,2026-12-25,dcu_top,sign-off slack,5.9,,3.3,,,,,"Trial g, not adopted (runs/31_slice_clock_trial.patch): slew limit 55 ps for the slice clock buffers; ECO +12.0/+7.1 ps; sign-off b_last pins +20.1/+3.3, +14.0/+14.9, +10.2/+15.3 and +8.3/+19.8 ps (setup/hold) for slices 0 to 3."
+31_top_slice_clock_one_level,2026-12-25,dcu_top,ECO stage,-6.2,,8.9,,,,,"Trial h, not adopted: the move reaches one net up at most and the mend allows 8 ps for setup; u_slice0 kept its clock and its b_last pin 7.7 ps of hold."
