@@ -1,5 +1,5 @@
 Clocking the slices to centre the stream windows
-===============================================
+================================================
 
 Date: 2026-12-25.
 Run 30's build folder was kept, so every trial below started from layout L3's placement, and from its clock tree unless the trial changed the clock stage.
