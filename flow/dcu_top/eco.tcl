@@ -546,7 +546,41 @@ proc mend_stream_hold {pins hold_target setup_offset cells masters} {
     set start [slack_at $pin]
     set score [stream_score $pin $hold_target $setup_offset]
     set moves 0
-    while {$score < $hold_target && $moves < 6} {
+    # A cell's delay at SS is about twice that at FF, so setup plus twice hold
+    # is what the moves below can split. Before them, each cell that serves a
+    # pin short of the target takes the size and flavour that leaves most of
+    # it, which the one-move search would not take where it first lowers the
+    # score (u_slice0/b_last behind an HB2xp67 in LVT, run 32).
+    if {$score < $hold_target} {
+      foreach inst [own_hold_cells $pin] {
+        set original [$inst getMaster]
+        lassign [slack_at $pin] hold setup
+        set best $original
+        set best_window [expr {$setup + 2.0 * $hold}]
+        foreach master $masters {
+          if {$master eq $original} {
+            continue
+          }
+          $inst swapMaster $master
+          lassign [slack_at $pin] new_hold new_setup
+          if {$new_setup + 2.0 * $new_hold > $best_window + 0.5} {
+            lassign [list $master [expr {$new_setup + 2.0 * $new_hold}]] best best_window
+          }
+        }
+        $inst swapMaster $best
+        if {$best ne $original} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+              odb::dbWire_destroy [$net getWire]
+            }
+          }
+          incr moves
+        }
+      }
+      set score [stream_score $pin $hold_target $setup_offset]
+    }
+    while {$score < $hold_target && $moves < 8} {
       set best ""
       # a trial removal puts a new cell back, so removals go before swaps
       foreach inst [lrange [own_hold_cells $pin] 1 end] {
