@@ -527,129 +527,45 @@ mend_hold 10.0 10.0 {BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_R}
 # STREAM HOLD
 # The last and valid pins into the slices have the narrowest windows of the
 # stream links, and repair stops on them at the setup margin. Each such pin
-# whose hold, or setup less 5 ps, is short of the target is mended one move at
-# a time, while the move raises the smaller of the two: a cell of its own in
-# front of the pin, another size or flavour for a cell that serves the pin
-# alone, the port buffer included, or one such cell less, the port buffer
-# aside. Sign-off reads setup on these pins about
-# 4 ps worse than this stage and hold about 2 ps better (run 30). Where the
-# window is narrower than 20 ps this splits it between the two.
-proc stream_score {pin hold_target setup_offset} {
-  lassign [slack_at $pin] hold setup
-  expr {min(min($hold, $hold_target), $setup - $setup_offset)}
-}
-
-proc mend_stream_hold {pins hold_target setup_offset cells masters} {
+# that still lacks hold takes cells of its own in front of it, one at a time,
+# while that raises the smaller of its hold and of its setup less 5 ps, since
+# sign-off reads setup on these pins about 4 ps worse than this stage and
+# hold about 2 ps better (run 30). Where the window is narrower than 20 ps
+# this splits it between the two.
+proc mend_stream_hold {pins hold_target setup_offset cells} {
   set mended 0
   set left 0
   foreach pin $pins {
-    set start [slack_at $pin]
-    set score [stream_score $pin $hold_target $setup_offset]
-    set moves 0
-    # A cell's delay at SS is about twice that at FF, so setup plus twice hold
-    # is what the moves below can split. Before them, each cell that serves a
-    # pin short of the target takes the size and flavour that leaves most of
-    # it, which the one-move search would not take where it first lowers the
-    # score (u_slice0/b_last behind an HB2xp67 in LVT, run 32).
-    if {$score < $hold_target} {
-      foreach inst [own_hold_cells $pin] {
-        set original [$inst getMaster]
-        lassign [slack_at $pin] hold setup
-        set best $original
-        set best_window [expr {$setup + 2.0 * $hold}]
-        foreach master $masters {
-          if {$master eq $original} {
-            continue
-          }
-          $inst swapMaster $master
-          lassign [slack_at $pin] new_hold new_setup
-          if {$new_setup + 2.0 * $new_hold > $best_window + 0.5} {
-            lassign [list $master [expr {$new_setup + 2.0 * $new_hold}]] best best_window
-          }
-        }
-        $inst swapMaster $best
-        if {$best ne $original} {
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-              odb::dbWire_destroy [$net getWire]
-            }
-          }
-          incr moves
-        }
-      }
-      set score [stream_score $pin $hold_target $setup_offset]
+    lassign [slack_at $pin] hold setup
+    if {$hold >= $hold_target} {
+      continue
     }
-    while {$score < $hold_target && $moves < 8} {
+    set start [list $hold $setup]
+    set added 0
+    while {$hold < $hold_target && $added < 4} {
+      set score [expr {min($hold, $setup - $setup_offset)}]
       set best ""
-      # a trial removal puts a new cell back, so removals go before swaps
-      foreach inst [lrange [own_hold_cells $pin] 1 end] {
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        lassign [$inst getLocation] x y
-        set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
-        set loads [lmap load [[[$inst findITerm Y] getNet] getITerms] {
-          if {[$load getIoType] ne "INPUT"} continue
-          set _ "[[$load getInst] getName]/[[$load getMTerm] getName]"
-        }]
-        remove_buffers $name
-        set new_score [stream_score $pin $hold_target $setup_offset]
-        insert_buffer -load_pins [get_pins $loads] -buffer_cell $master -buffer_name eco_stream_kept \
-          -net_name eco_stream_kept -location [list [expr {$x / $units}] [expr {$y / $units}]]
-        if {$new_score > $score} {
-          lassign [list $new_score [list remove $loads]] score best
-        }
-      }
-      foreach inst [own_hold_cells $pin] {
-        set original [$inst getMaster]
-        foreach master $masters {
-          if {$master eq $original} {
-            continue
-          }
-          $inst swapMaster $master
-          set new_score [stream_score $pin $hold_target $setup_offset]
-          if {$new_score > $score} {
-            lassign [list $new_score [list swap $inst $master]] score best
-          }
-        }
-        $inst swapMaster $original
-      }
       foreach cell $cells {
         set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name eco_stream_hold \
           -net_name eco_stream_hold]
-        set new_score [stream_score $pin $hold_target $setup_offset]
+        lassign [slack_at $pin] new_hold new_setup
+        set new_score [expr {min(min($new_hold, $hold_target), $new_setup - $setup_offset)}]
         remove_buffers [get_full_name $buffer]
         if {$new_score > $score} {
-          lassign [list $new_score [list insert $cell]] score best
+          lassign [list $new_score $cell] score best
         }
       }
       if {$best eq ""} {
         break
       }
-      if {[lindex $best 0] eq "swap"} {
-        lassign $best -> inst master
-        $inst swapMaster $master
-        # another cell has other pin shapes, so both nets are routed again
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-          }
-        }
-      } elseif {[lindex $best 0] eq "remove"} {
-        set driver [[[[ord::get_db_block] findITerm [lindex $best 1 0]] getNet] getFirstOutput]
-        remove_buffers [[$driver getInst] getName]
-      } else {
-        insert_buffer -load_pins [get_pins $pin] -buffer_cell [lindex $best 1] -buffer_name eco_stream_hold \
-          -net_name eco_stream_hold
-      }
-      set score [stream_score $pin $hold_target $setup_offset]
-      incr moves
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell $best -buffer_name eco_stream_hold \
+        -net_name eco_stream_hold
+      lassign [slack_at $pin] hold setup
+      incr added
     }
-    lassign [slack_at $pin] hold setup
-    puts [format "flow: eco stream hold %s: %d moves, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
-      [get_full_name $pin] $moves [lindex $start 0] $hold [lindex $start 1] $setup]
-    if {$score >= $hold_target} {
+    puts [format "flow: eco stream hold %s: %d cells, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+      [get_full_name $pin] $added [lindex $start 0] $hold [lindex $start 1] $setup]
+    if {$hold >= $hold_target} {
       incr mended
     } else {
       incr left
@@ -658,103 +574,8 @@ proc mend_stream_hold {pins hold_target setup_offset cells masters} {
   puts "flow: eco stream_hold_mended $mended stream_hold_left $left"
 }
 
-set stream_masters {}
-foreach cell {BUFx2 BUFx3 BUFx4 HB1xp67 HB2xp67} {
-  foreach flavour {R L SL} {
-    set master [$db findMaster ${cell}_ASAP7_75t_$flavour]
-    if {$master ne "NULL"} {
-      lappend stream_masters $master
-    }
-  }
-}
-mend_stream_hold [get_pins -quiet {u_slice*/a_last u_slice*/b_last u_slice*/a_valid u_slice*/b_valid}] 10.0 5.0 \
-  {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_R} $stream_masters
-
-# STREAM HOLD AGAINST SIGN-OFF
-# Sign-off reads hold on the stream pins into slice 0 about 3 ps worse than
-# this stage's routed timing, and into slice 1 about 2 ps worse (run 32),
-# where padding to the 10 ps margin left a dozen of them at 8 to 10 ps. Each
-# stream pin into a slice with less than 13 ps of hold is padded further, one
-# move at a time, while setup keeps 15 ps: the move with most hold among
-# another size or flavour for a cell that serves the pin alone, the port
-# buffer included, and a cell of its own in front of the pin.
-proc pad_stream_hold {pins hold_target setup_floor cells masters} {
-  set padded 0
-  set left 0
-  set moves 0
-  foreach pin $pins {
-    lassign [slack_at $pin] hold setup
-    if {$hold >= $hold_target} {
-      continue
-    }
-    set start [list $hold $setup]
-    for {set step 0} {$step < 4 && $hold < $hold_target} {incr step} {
-      set trials {}
-      foreach inst [own_hold_cells $pin] {
-        set original [$inst getMaster]
-        foreach master $masters {
-          if {$master eq $original} {
-            continue
-          }
-          $inst swapMaster $master
-          lappend trials [concat [slack_at $pin] [list [list swap $inst $master]]]
-        }
-        $inst swapMaster $original
-      }
-      foreach cell $cells {
-        set buffer [insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell -buffer_name eco_stream_pad \
-          -net_name eco_stream_pad]
-        lappend trials [concat [slack_at $pin] [list [list insert $cell]]]
-        remove_buffers [get_full_name $buffer]
-      }
-      # of the moves that reach the target the one with most setup, else the one with most hold
-      set best ""
-      set best_key {}
-      foreach trial $trials {
-        lassign $trial new_hold new_setup move
-        if {$new_setup < $setup_floor || $new_hold <= $hold + 0.05} {
-          continue
-        }
-        set reached [expr {$new_hold >= $hold_target}]
-        set key [list $reached [expr {$reached ? $new_setup : $new_hold}]]
-        if {$best eq "" || [lindex $key 0] > [lindex $best_key 0]
-            || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
-          lassign [list $move $key] best best_key
-        }
-      }
-      if {$best eq ""} {
-        break
-      }
-      if {[lindex $best 0] eq "swap"} {
-        lassign $best -> inst master
-        $inst swapMaster $master
-        # another cell has other pin shapes, so both nets are routed again
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-          }
-        }
-      } else {
-        insert_buffer -load_pins [get_pins $pin] -buffer_cell [lindex $best 1] -buffer_name eco_stream_pad \
-          -net_name eco_stream_pad
-      }
-      incr moves
-      lassign [slack_at $pin] hold setup
-    }
-    if {$hold >= $hold_target} {
-      incr padded
-    } else {
-      incr left
-      puts [format "flow: eco stream pad %s left at hold %.1f ps (from %.1f), setup %.1f ps (from %.1f)" \
-        [get_full_name $pin] $hold [lindex $start 0] $setup [lindex $start 1]]
-    }
-  }
-  puts "flow: eco stream_padded $padded stream_pad_left $left stream_pad_moves $moves"
-}
-
-set stream_pins [get_pins -quiet {u_slice*/a_* u_slice*/b_*} -filter "direction==input"]
-pad_stream_hold $stream_pins 13.0 15.0 {BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL} $stream_masters
+mend_stream_hold [get_pins -quiet {u_slice*/*_last u_slice*/*_valid}] 10.0 5.0 \
+  {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_R}
 set_dont_use $delay_cells
 detailed_placement
 check_placement
