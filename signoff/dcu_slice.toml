@@ -1,10 +1,5 @@
 include = "signoff/dcu_slice.limits.toml"
 design = "designs/dcu_slice.json"
-# The timing audits behind clocks, constrained, exceptions and sdc take some 55
-# minutes a mode on the routed slice. Beside other runs the functional mode's
-# audit passed the default time-out of 60 minutes and the four checks failed
-# unread (run 32), so each tool gets three times as long.
-patience = 3
 
 # MACROS
 [[macro]]
