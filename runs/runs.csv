@@ -73,3 +73,9 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 31_top_groute_slice_clock_earlier,2026-12-25,dcu_top,ECO stage,9.5,,5.2,,,,,"Trial f, not adopted: shifts at FF 5 ps larger; slice margins 8.0, 12.8, 11.8 and 8.3 ps."
 31_top_groute_slice_clock_slew55,2026-12-25,dcu_top,sign-off slack,5.9,,3.3,,,,,"Trial g, not adopted (runs/31_slice_clock_trial.patch): slew limit 55 ps for the slice clock buffers; ECO +12.0/+7.1 ps; sign-off b_last pins +20.1/+3.3, +14.0/+14.9, +10.2/+15.3 and +8.3/+19.8 ps (setup/hold) for slices 0 to 3."
 31_top_slice_clock_one_level,2026-12-25,dcu_top,ECO stage,-6.2,,8.9,,,,,"Trial h, not adopted: the move reaches one net up at most and the mend allows 8 ps for setup; u_slice0 kept its clock and its b_last pin 7.7 ps of hold."
+32_slice_stream_windows,2026-12-25,dcu_slice,ECO stage,9.3,0.0,13.0,,0,48205.0,81913,"Commit 42fa9b4: the delay cell on the stream control pins' slowest path that their fastest does not pass (hold10822, HB1xp67) goes from RVT to SLVT; the view's b_last and a_last setup at SS 11 to 12 ps lower, hold at FF unchanged."
+32_top_views_mend_swaps,2026-12-25,dcu_top,sign-off slack,11.1,,6.7,,0,275602.0,68520,"Trial a, not kept: the slice's new views, the top laid out again from its clock stage, the stream mend may size or take out the pin's own cells; 13 stream pins under 10 ps at sign-off, worst u_slice0/b_last +13.9/+7.5 ps and ten u_slice0/b_data pins down to +8.3 ps of hold."
+32_top_stream_pad13,2026-12-25,dcu_top,sign-off slack,12.0,,6.9,,0,275602.0,,"Trial b (commit 2fb5dd8), not kept: stream pins under 13 ps of hold padded while setup keeps 15 ps; one stream pin under 10 ps, u_slice0/b_last +13.8/+8.1 ps behind an HB2xp67 in LVT."
+32_top_stream_widest,2026-12-25,dcu_top,sign-off slack,9.8,,6.7,,0,275602.0,68521,"Layout c (commit b12d4ed), not adopted: cells serving a short pin first sized for most setup plus twice hold; two stream pins under 10 ps, u_slice0/b_last +15.6/+9.2 and u_slice2/b_last +9.8/+13.2 ps; flat +9.3/+3.3 ps, stream +20.4/+12.4 ps; 16,996 delay cells."
+32_slice_signoff_timeout,2026-12-25,dcu_slice,whole sign-off,13.9,,12.7,,0,48205.0,81913,"Layout of 42fa9b4 beside the top's runs: SIGNOFF FAIL dcu_slice, 24 passed; clocks, constrained, exceptions and sdc failed unread, the functional mode's audit past the 60-minute time-out; patience = 3 since (commit 2d7979d)."
+32_top_signoff_stopped,2026-12-25,dcu_top,whole sign-off,9.8,,6.7,,,275602.0,68521,"Layout c beside the slice's second whole run and the own checks: 20 checks passed (slack, power, gatesim, bench, mutants, lvs among them), then the machine ran out of memory and the run's controller was killed; ir, drc, clocks, the mode audits and levels not read. Layout not adopted."
