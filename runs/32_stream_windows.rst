@@ -109,7 +109,7 @@ Whole runs
   Commit 2d7979d gave the slice's configuration three times the time-out, as the top's already has; it is part of the patch.
 * The top's whole run on layout c (``-j 12``) started beside the own checks and a second run of the slice, and passed 20 checks (among them ``slack``, ``power``, ``gatesim``, ``bench``, ``mutants`` with the same survivors as run 30, and ``lvs``).
   After 40 minutes the machine ran out of memory and its controller was killed (15 GB); ``ir``, ``drc``, ``clocks``, the mode audits and ``levels`` were not read.
-* A second whole run of the slice on the same layout, with three times the time-out and ``-j 4``, was still running when this record was written.
+* A second whole run of the slice on the same layout, with three times the time-out and ``-j 4``, passed 21 checks in the 103 minutes before it was stopped (``slack``, ``ir``, ``gatesim``, ``bench``, ``coverage``, ``lvs`` and ``crossings`` among them) for this stop's deadline, with ``drc``, ``mutants``, ``clocks``, ``constrained``, ``exceptions``, ``sdc`` and ``goals`` not ended; two of the four mode audits had run 32 and 41 minutes.
 
 What next
 ---------

@@ -79,3 +79,4 @@ run,date,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 32_top_stream_widest,2026-12-25,dcu_top,sign-off slack,9.8,,6.7,,0,275602.0,68521,"Layout c (commit b12d4ed), not adopted: cells serving a short pin first sized for most setup plus twice hold; two stream pins under 10 ps, u_slice0/b_last +15.6/+9.2 and u_slice2/b_last +9.8/+13.2 ps; flat +9.3/+3.3 ps, stream +20.4/+12.4 ps; 16,996 delay cells."
 32_slice_signoff_timeout,2026-12-25,dcu_slice,whole sign-off,13.9,,12.7,,0,48205.0,81913,"Layout of 42fa9b4 beside the top's runs: SIGNOFF FAIL dcu_slice, 24 passed; clocks, constrained, exceptions and sdc failed unread, the functional mode's audit past the 60-minute time-out; patience = 3 since (commit 2d7979d)."
 32_top_signoff_stopped,2026-12-25,dcu_top,whole sign-off,9.8,,6.7,,,275602.0,68521,"Layout c beside the slice's second whole run and the own checks: 20 checks passed (slack, power, gatesim, bench, mutants, lvs among them), then the machine ran out of memory and the run's controller was killed; ir, drc, clocks, the mode audits and levels not read. Layout not adopted."
+32_slice_signoff_stopped,2026-12-25,dcu_slice,whole sign-off,13.9,,12.7,,,48205.0,81913,"Layout of 42fa9b4, patience = 3, -j 4, beside the top's run until that was killed: 21 checks passed in 103 minutes (slack, ir, gatesim, bench, coverage, lvs, crossings among them), then stopped for the deadline with drc, mutants, clocks, the mode audits and goals not ended. Layout not adopted."
